@@ -1,0 +1,149 @@
+=========================
+hist_engine design review
+=========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Rows 1 to 9 are the faults that review showed. The
+fixed plan was reviewed again and rows R1 to R4 are the cases found then. Every
+fix below is in the plan. Tests are runs of ``tb/hist_engine_tb.sv`` selected
+with ``+test=NAME``. A cover marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``res_level`` was combinational from ``res_ready``. With 5.0 ns of input
+       delay and 4.5 ns of output delay, 0.2 ns of the 10 ns cycle is left for
+       the buffers and the pop logic, which need at least 0.63 ns at slow.
+     - high
+     - ``res_level`` is a register loaded with the synchronised write pointer
+       minus the read pointer after the edge's pop.
+     - ``random``, level checked after every pop with a stalling reader
+       (planned). Sign-off timing, port budgets of ``res_ready`` and
+       ``res_level`` (planned).
+   * - 2
+     - Markers take lane slots, so over a whole pass at most 3,993 timestamps
+       per 1,000 cycles arrive at a 144-cycle laser period, fewer with fill,
+       and the throughput goal as first written could not be met.
+     - high
+     - The figure counts a steady window of at least 1,000 cycles with every
+       slot a timestamp to distinct banks. A second figure gives drops under
+       random bins.
+     - ``workload``, ``FIGURE updates_per_kcycle`` and the drop rate (planned).
+   * - 3
+     - In one bank the stream W, V, W issues the third read of W on the edge
+       where port B writes W. The macro defines no result for that, and the
+       kit's model hides it.
+     - medium
+     - The port A read is not issued when its address equals the port B write
+       address, and the data comes from ``wdata2``. ``bank_ram`` asserts that
+       the ports never meet.
+     - ``bypass``, same-word updates at distance 1, 2 and 3, with the wrapper
+       assertion in every run (planned).
+   * - 4
+     - Lowering N from 1000 to 500 after 700 markers means the pass never ends,
+       or Coates divides by D of zero or below. A window written mid-pass mixes
+       coarse and zoom bins, and host and scan window writes race.
+     - high
+     - Settings are double-buffered and become active at the start marker. The
+       scan writes next windows into the pending copy, and the host's write
+       wins.
+     - ``settings``, writes at the start, middle and end of a pass and during
+       the scan (planned).
+   * - 5
+     - After ``rst_core_n`` the first phase sample can fall on an aligned edge,
+       so the holding register loads as ``link_rx`` changes and tears the word.
+       ``rst_tdc_n`` asserted mid-cycle clears link flops while the core samples
+       them.
+     - high
+     - ``rate_conv`` loads only after it has seen the phase flop change. The
+       link register and phase flop clear at a clk_tdc edge.
+     - ``reset_core`` and ``reset_tdc``, released on each phase in mid-traffic
+       with a configuration packet in the first word (planned).
+   * - 6
+     - With the packer stalled on pixel 12's record, ``rst_core_n`` reaches the
+       read side asynchronously and changes ``res_valid`` and part of
+       ``res_data`` inside the output window.
+     - high
+     - The port registers are reset by ``rst_rd_n`` alone. The core's reset
+       arrives as a synchronised flush, and a presented record stays until
+       taken.
+     - ``reset_core``, reader stalled and reader taking every cycle (planned).
+   * - 7
+     - The FIFO storage words, the flush signals and the reset ports had no
+       bound, and the timer relates 6.944 and 10.0 ns edges as little as 16 ps
+       apart. A 10 ns bound on the write pointer lets two Gray steps arrive as
+       one wrong code, so the level overstates.
+     - high
+     - Every clk_core and clk_rd crossing is listed with
+       ``set_max_delay -ignore_clock_latency 6.9`` and
+       ``set_false_path -hold``. Reset ports are bounded too.
+     - Sign-off, crossing and constrained checks (planned). ``random``, last
+       record and trailer back to back with a slow reader (planned).
+   * - 8
+     - A wall at one coarse range sends every pixel's hits to one bank. With
+       depth 4 only 11 of 32 hits in a burst are kept, and the same lanes lose
+       every laser cycle.
+     - medium
+     - The bank is ``b[2:0] ^ p[2:0]``, the low bin bits rotated by the pixel's
+       low bits.
+     - ``wall``, all 32 pixels at one range in a coarse pass, zero drops
+       (planned).
+   * - 9
+     - A raw reset held low during shift clears the ``reset_sync`` flops on a
+       chain, so the chain stops shifting there.
+     - medium
+     - Every reset is held released while ``scan_en`` is high, and the raw
+       reset only reaches D of the first synchroniser stage.
+     - Scan shift simulation with each raw reset low (not yet built).
+   * - R1
+     - A reset asserted asynchronously changes flops between clock edges, so
+       the core can sample a half-cleared link word and the result port can
+       change inside its output window.
+     - high
+     - No flop has an asynchronous clear. Assertion passes the two-flop
+       synchroniser like release, and each reset must be low across four edges
+       of its own clock.
+     - ``reset_tdc``, ``reset_core``, ``reset_rd`` and ``reset_all`` at the
+       minimum length with the raw edge in every phase (planned). Four-state
+       simulation of the reset (not yet built).
+   * - R2
+     - Had ``rst_core_n`` cleared the write pointer directly, its Gray copy
+       would jump several bits at once (5 to 0 changes three), and the read
+       side could sample a code that was never written.
+     - high
+     - A flush handshake. The read side drops its pointer and ignores the
+       write pointer before the core clears it, and resumes only after the
+       core's request falls, two cycles after the clear.
+     - ``reset_core``, ``reset_rd`` and ``reset_all`` with the reset in each
+       cycle of a record transfer (planned).
+   * - R3
+     - One threshold served both passes. A return that fills one coarse bin
+       spreads over several zoom bins, so with the threshold set for coarse the
+       zoom pass misses it and the pixel alternates between coarse and zoom.
+     - medium
+     - Separate coarse and zoom thresholds, chosen by the pixel's active window
+       kind.
+     - ``thresholds`` (planned).
+   * - R4
+     - A record on the port when the core-side flush clears the read pointer
+       moves it from 0 to 1 when taken, while the write pointer is 0, so
+       ``res_level`` reads 15 and a stale entry follows.
+     - high
+     - The flush marks a presented record detached. Its pop clears
+       ``res_valid`` and leaves the read pointer alone.
+     - ``reset_core`` with a record held on the port, then taken (planned).
+
+The first review also found that the SRAM input pins need one or two delay
+cells each rather than one, up to 13,600 um2 on 416 pins, which is inside the
+8% hold-fix budget. It checked and found sound the memory map, the scan's read
+rate, the bypass cases, the zoom clamp, the mid-edge load of the 2:1 crossing,
+the bin latency, the SRAM read path, the same-word loop, input hold at the TDC
+link and the through-bus under mean-arrival budgets, and static drop.

@@ -1,0 +1,1182 @@
+=================
+hist_engine plan
+=================
+
+``hist_engine`` is the photon-counting histogram engine of a stacked SPAD lidar
+sensor. It takes timestamps from eight TDC lanes, counts them into 32 per-pixel
+histograms of 128 bins held in eight two-port SRAMs, and at the end of every
+pass scans each histogram for its return peak and sends one 64-bit record per
+pixel. The block is flat, in IHP SG13G2, runs its core at 144 MHz and has about
+31,000 cells and eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros as placed.
+Four copies tile under the pixel array, one per 32 macro-pixels.
+
+This plan is the specification of the block, with its floorplan and clocking.
+What is seen at the ports, and the outcome wherever requests meet, is specified
+in the interface document. Figures marked as estimates come from hand arithmetic
+on the kit's Liberty and LEF data and will be replaced by measured ones.
+
+
+Function
+========
+
+Timestamps arrive on eight lanes per ``clk_tdc`` cycle. A rate converter turns
+each link word into two groups of four lanes on ``clk_core``. A configuration
+stage decodes the in-band packets, runs the pass sequence and lets timestamps
+through only while a pass accumulates. The bin mapper looks up the pixel's
+window and forms a bin, the crossbar steers each hit to one of eight bank
+queues, and each bank pipeline does a read, a saturating increment and a write.
+At the end of a pass the scan unit reads and clears every bin, applies the
+Coates pileup correction and a five-tap matched filter, picks the peak, sets the
+next window and writes one record per pixel and a trailer into a dual-clock
+FIFO, which the output packer drains on ``clk_rd``. A separate two-stage
+through-bus passes the array's intensity readout to the packer.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - unit
+     - clock
+     - job
+   * - ``link_rx``
+     - clk_tdc
+     - registers the eight lanes at the pins and toggles a phase flop every cycle
+   * - ``rate_conv``
+     - clk_core
+     - loads the link word at the core edge in the middle of the clk_tdc cycle,
+       then issues lanes 0-3 and lanes 4-7 on two consecutive edges
+   * - ``config``
+     - clk_core
+     - decodes packets, holds the pending and active settings and the window
+       table, runs the pass sequence, counts dead time
+   * - ``bin_mapper``
+     - clk_core
+     - window lookup, bin, early-hit flag and range check for four lanes
+   * - ``bank_xbar``
+     - clk_core
+     - steers four lanes to eight bank queues of ``QUEUE_DEPTH`` entries and
+       counts drops
+   * - ``bank_update`` (x8)
+     - clk_core, gated
+     - read, saturating increment and write with same-word bypass, the scan's
+       read-and-clear, the clear sweep, the early counts
+   * - ``scan_unit``
+     - clk_core, gated
+     - bin sequencer, Coates correction, filter, peak pick, next window, records
+   * - ``result_fifo``
+     - clk_core to clk_rd
+     - 8 x 64-bit FIFO with Gray pointers, registered port and fill level
+   * - ``thru_pipe``
+     - clk_rd
+     - two register stages on the 129-bit through-bus
+
+Special cells sit behind wrappers: ``bank_ram`` (the SRAM), ``clock_gate``
+(``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync``. The SRAM's port A only
+reads and port B only writes. ``A_DLY`` and ``B_DLY`` are tied to 1, ``A_BM``
+and ``B_BM`` to all ones, ``A_WEN`` and ``B_REN`` to 0, and every BIST input to
+0.
+
+The block counts four timestamps per ``clk_core`` cycle when they go to four
+different banks, which is 576 M timestamps/s. Each further hit on one bank in
+the same cycle costs that bank a cycle. The workload run of the testbench
+reports the rate as ``FIGURE updates_per_kcycle N``, counted over a steady window
+of at least 1,000 cycles in which every lane slot carries a timestamp and the
+four timestamps of each cycle go to distinct banks. The goal is at least 4,000
+with no drop. The same run reports the drop rate under uniformly random bins.
+
+``QUEUE_DEPTH`` sizes the bank queues. It is 4 by default and may be set from 2
+to 8. It moves the cell count more than any other choice. We estimate about
+21,000 cells after synthesis at depth 4, which grow to about 31,000 once placed
+and repaired.
+
+.. list-table:: Cell estimate after synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells
+   * - ``scan_unit``
+     - 6,000
+   * - bank pipelines
+     - 4,800
+   * - ``bank_xbar`` at depth 4
+     - 3,000
+   * - ``bin_mapper``
+     - 2,000
+   * - ``config``
+     - 1,500
+   * - ``result_fifo``
+     - 1,300
+   * - early counts
+     - 1,200
+   * - ``link_rx`` and ``rate_conv``
+     - 700
+   * - ``thru_pipe``
+     - 270
+   * - total
+     - about 21,000
+
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 24 12 30 10 10
+
+   * - clock
+     - ports
+     - period
+     - source
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - ``clk_core``
+     - 6.944 ns
+     - sensor clock generator
+     - 0.208 ns
+     - 0.05 ns
+   * - ``clk_tdc``
+     - ``clk_tdc``
+     - 13.888 ns
+     - same generator, divided by two, rising edges aligned with clk_core
+     - 0.417 ns
+     - 0.05 ns
+   * - ``clk_rd``
+     - ``clk_rd``
+     - 10.0 ns
+     - output packer, asynchronous to the other two
+     - 0.300 ns
+     - 0.05 ns
+   * - ``scan_clk``
+     - ``clk_core``, ``clk_tdc``, ``clk_rd``
+     - 40.0 ns
+     - the chip's test clock, shift only
+     - 1.200 ns
+     - 0.05 ns
+
+Setup uncertainty is 3% of the period. Every rising edge of ``clk_tdc`` falls on
+a rising edge of ``clk_core``, and paths between the two are timed both ways.
+``clk_rd`` is asynchronous to both, and every path between it and ``clk_core``
+is a listed crossing.
+
+Two modes are signed off. In ``func``, ``scan_en`` is 0 and the three functional
+clocks run. In ``shift``, ``scan_en`` is 1 and the chip drives the one
+test clock into all three clock ports, so the SDC defines ``scan_clk`` on those
+three ports and no other clock. The block has no clock mux and no capture mode
+of its own.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - paths
+     - exception
+     - reason
+   * - ``link_rx`` word to the ``rate_conv`` holding register
+     - ``set_multicycle_path -hold`` of one clk_core cycle
+     - the register loads only at mid-cycle edges, checked by an assertion in
+       ``rate_conv``
+   * - Gray write pointer, Gray read pointer, ``wreq``, ``wack``, ``rreq``,
+       ``rack``, FIFO storage words into ``res_data``
+     - ``set_max_delay -ignore_clock_latency 6.9`` and ``set_false_path -hold``
+     - asynchronous crossings, bounded below the shorter period so a Gray
+       pointer never shows two steps at one sampling edge
+   * - raw reset ports to the first ``reset_sync`` stage
+     - ``set_max_delay -ignore_clock_latency`` of its own clock's period and
+       ``set_false_path -hold``
+     - asynchronous inputs that the synchroniser samples
+   * - ``scan_en``
+     - ``set_case_analysis`` 0 in ``func``, 1 in ``shift``
+     - static in each mode
+
+The phase flop of ``link_rx`` into its sampler in ``rate_conv`` keeps its real
+same-edge hold check. It is the only clk_tdc to clk_core path that does.
+
+
+Resets
+======
+
+Each domain has its own active-low reset port: ``rst_core_n``, ``rst_tdc_n`` and
+``rst_rd_n``. Each goes through a ``reset_sync``, a two-flop synchroniser with no
+asynchronous clear. The raw reset drives the D input of the first stage, and the
+output is ``rst_sync_n = stage2 | scan_en``, so a reset never acts during shift.
+No flop in the block has an asynchronous clear. Every flop that needs a reset
+is cleared synchronously from its own domain's ``rst_sync_n``, and data-path
+flops that need none have none. Clock gates are forced open while their
+domain's ``rst_sync_n`` is low (enable OR NOT ``rst_sync_n``), so the clear
+reaches the gated flops too.
+
+Assertion is synchronised as well as release. We do this because an
+asynchronous clear changes a flop between clock edges, so the core could sample
+a half-cleared link register and the result port could change inside its output
+window. Both assertion and release take effect at the third rising edge of the
+domain's clock after the raw edge, which is two edges through the synchroniser
+and then the clearing edge. A raw edge that misses the first stage's setup window takes one
+edge more.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - reset
+     - clears
+     - left alone
+   * - ``rst_tdc_n``
+     - the eight link valid bits and the phase flop, at a clk_tdc edge
+     - link data bits, every clk_core and clk_rd flop
+   * - ``rst_core_n``
+     - ``rate_conv`` (it then takes no word until it has seen the phase flop
+       change), ``config`` (both settings copies to their reset values, state
+       CLEAR), mapper and queue valids, drop and dead-time counters, the pass
+       number, the bank
+       pipelines (which run the 256-cycle clear sweep after release and clear
+       the early counts), the scan unit, and the FIFO write-side handshake
+       (``wreq`` to 1, ``wack`` to 0), which starts a core-initiated flush
+     - the FIFO write pointer and storage, everything on clk_tdc and clk_rd
+   * - ``rst_rd_n``
+     - ``thru_pipe`` valids, ``res_valid``, ``res_data``, ``res_level``,
+       the detached flag, the FIFO read-side handshake (``rreq`` to 1,
+       ``rack`` to 0), which starts a read-initiated flush
+     - the FIFO read pointer, ``thru_pipe`` data bits, everything on clk_core
+       and clk_tdc
+
+Neither FIFO pointer is cleared by a reset. The flush handshake clears both in
+an order that keeps the Gray crossing safe (see `Result FIFO`_). The link word
+stays whole across ``rst_tdc_n`` because the valid bits clear at a clk_tdc
+edge, and ``rate_conv`` loads only at mid-cycle edges, so the core sees either a
+whole word or a word with no valid lane.
+
+Minimum length
+--------------
+
+Each raw reset must stay low across at least four rising edges of its own
+clock, with that clock running:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - reset
+     - clock
+     - minimum low time
+   * - ``rst_core_n``
+     - clk_core, 6.944 ns
+     - 4 x 6.944 = 27.8 ns
+   * - ``rst_tdc_n``
+     - clk_tdc, 13.888 ns
+     - 4 x 13.888 = 55.6 ns
+   * - ``rst_rd_n``
+     - clk_rd, 10.0 ns
+     - 4 x 10.0 = 40.0 ns
+
+The count comes from the synchroniser. The first edge after an asynchronous raw
+edge may not capture it, the next one surely does, the edge after that moves
+the low through the second stage, and the fourth is the clearing edge. Holding
+the raw reset low until that edge means the clear has happened before a release
+enters the synchroniser, whichever edge caught the assertion. Every pipeline is
+cleared at that single edge. The clear sweep (256 clk_core cycles) and the
+FIFO flush handshake start from the reset values and finish by themselves after
+release, so neither lengthens the reset. While the flush runs the write side
+reports no space and the read side presents no new record.
+
+
+Link packets
+============
+
+Lane ``i`` occupies ``tdc_valid[i]``, ``tdc_type[i]``, ``tdc_pixel[5i+4:5i]`` and
+``tdc_code[12i+11:12i]``. Inside the block a lane is a 19-bit word, and the
+link word holds lane ``i`` at bits ``[19i+18:19i]``.
+
+.. list-table:: Lane word
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - bits
+     - field
+     - meaning
+   * - [18]
+     - valid
+     - the lane carries a packet
+   * - [17]
+     - type
+     - 0 = timestamp, 1 = configuration packet
+   * - [16:12]
+     - pixel
+     - pixel 0 to 31, or packet payload
+   * - [11:0]
+     - code
+     - TDC code 0 to 4095, or opcode and payload
+
+A configuration packet carries its opcode in ``code[11:10]``.
+
+.. list-table:: Configuration packets
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - opcode
+     - name
+     - fields
+   * - 00
+     - marker
+     - laser-cycle marker, every other bit ignored
+   * - 01
+     - setting
+     - select = ``pixel[4:3]``, 13-bit value = ``{pixel[2:0], code[9:0]}``
+   * - 10
+     - coarse window
+     - ``pixel`` = target pixel, ``code[9:0]`` ignored
+   * - 11
+     - zoom window
+     - ``pixel`` = target pixel, start = the staged zoom start, clamped to 3968
+
+.. list-table:: Setting selects
+   :header-rows: 1
+   :widths: 10 34 14 14 28
+
+   * - select
+     - setting
+     - width
+     - reset value
+     - copies
+   * - 0
+     - N, laser cycles per pass (0 acts as 1)
+     - 13
+     - 16
+     - pending and active
+   * - 1
+     - coarse threshold
+     - 13
+     - 4096
+     - pending and active
+   * - 2
+     - zoom threshold
+     - 13
+     - 1024
+     - pending and active
+   * - 3
+     - staged zoom start (``value[11:0]``, ``value[12]`` ignored)
+     - 12
+     - 0
+     - one register
+
+The window table holds a kind (coarse or zoom) and a 12-bit start for each of
+the 32 pixels, in a pending and an active copy. At reset every window is coarse
+with start 0. A coarse window write sets kind coarse and start 0. A zoom window
+write sets kind zoom and the start from the staged register as it stands when
+the packet is applied. There are two thresholds because a return that fills one
+coarse bin spreads over several one-code zoom bins, so its filter output in a
+zoom pass is several times smaller. With one threshold set for the coarse pass,
+the zoom pass misses the peak, the next pass falls back to coarse, and the pixel
+keeps alternating between the two.
+
+
+Pipeline and bin latency
+========================
+
+Latency is counted from the clk_tdc edge L0 at which ``link_rx`` captures the
+word. L0 is also a clk_core edge, and the later edges are clk_core edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - edge
+     - stage
+   * - L0
+     - ``link_rx`` register
+   * - C1 = L0 + 1
+     - ``rate_conv`` holding register (the mid edge)
+   * - C2, C3
+     - ``rate_conv`` output register, lanes 0-3 at C2, lanes 4-7 at C3
+   * - C4 (lanes 4-7)
+     - ``config``: markers counted, packets decoded, timestamps accepted or
+       counted dead, state machine, activation of pending settings
+   * - C5
+     - ``bin_mapper`` register: lookup in the active table (already updated at
+       C4 if this cycle carried a start marker), bin, early flag, range check
+   * - C6
+     - ``bank_xbar``: entry written into its bank queue or dropped
+   * - C7 = E0
+     - queue head issued to SRAM port A
+   * - C8 = E1
+     - ``DOUT`` captured in ``rdata``
+   * - C9 = E2
+     - word written on port B, ``wdata1`` captured
+
+Without contention lanes 4-7 reach the write edge 9 clk_core cycles after L0 and
+lanes 0-3 after 8. The limit is 10. Between link words the output register of
+``rate_conv`` carries valid 0.
+
+``rate_conv`` samples the link phase flop at every core edge. After reset its
+sampler is invalid until it has been loaded once, and the mid-edge indicator is
+``armed & (phase != phase_s)``, which is true exactly at the core edges in the
+middle of a clk_tdc cycle. The holding register loads only when it is true, so
+it never loads at the edge where the link register changes.
+
+
+Pass sequence
+=============
+
+After ``rst_core_n`` every bank clears its 256 words. Then passes run. The
+engine waits for a marker, accumulates N laser cycles, drains its queues and pipelines,
+scans, and waits for the next marker. The four lanes of a cycle are processed in
+lane order. Note that lanes 0-3 and lanes 4-7 of one link word reach ``config``
+in two consecutive cycles, so "the same cycle" below means one group of four.
+
+.. list-table:: States
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - state
+     - left when
+     - markers and timestamps
+   * - CLEAR
+     - every bank's clear sweep is done (entered on ``rst_core_n``)
+     - markers ignored, timestamps counted dead
+   * - IDLE
+     - the first marker (the start marker) arrives
+     - timestamps counted dead
+   * - ACCUM
+     - the marker count reaches max(N, 1)
+     - markers counted, timestamps accepted
+   * - DRAIN
+     - mapper stage, every bank queue and every bank pipeline are empty
+       (``scan_start`` pulse)
+     - markers ignored, timestamps counted dead
+   * - SCAN
+     - the scan unit reports done, after the trailer is in the FIFO
+     - markers ignored, timestamps counted dead
+
+The start marker copies the whole pending settings copy into the active copy,
+as the pending copy stood at the start of its cycle. It also clears the
+host-written flags and the per-bank drop counters and sets the marker count to
+0. Lanes after it in the same cycle are in ACCUM, so a second marker in that
+cycle already counts. In ACCUM each marker adds one to the marker count, and the
+marker that brings it to max(N, 1) ends the pass. Lanes after the end marker in
+its cycle are dead. A pass therefore covers exactly N laser cycles, from the
+start marker to the end marker.
+
+A valid timestamp is accepted when it lies after the start marker and before the
+end marker in lane order. Every other valid timestamp is discarded and counted
+in the dead-time counter, which is 16 bits and saturates. The trailer takes the
+counter's value, and the counter restarts from the discards of that same cycle.
+
+Configuration packets (opcodes 01, 10 and 11) are applied to the pending copy
+at the end of their cycle in lane order, so a later lane wins. They are applied
+in every state, CLEAR included, and a packet in the start marker's cycle lands
+in the pending copy after the copy was taken. A host window write sets that
+pixel's host-written flag. The scan writes its next windows into the pending
+copy too, except for a pixel whose flag is set, so within a pass the host's
+window wins whether it came before or after the scan's.
+
+
+Binning and memory map
+======================
+
+For an accepted lane with pixel ``p`` and code ``c`` the active window of ``p``
+decides the bin:
+
+* coarse: bin = ``c >> 5``, always in range.
+* zoom: if ``c < start`` it is an early hit of pixel ``p``. Otherwise, if
+  ``c - start < 128``, bin = ``c - start``. Otherwise the hit is discarded and
+  counted nowhere.
+
+Early hits count because Coates needs every detection ahead of the first bin.
+
+.. list-table:: Memory map
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - location
+   * - bin ``b`` (7 bits) of pixel ``p``
+     - bank ``b[2:0] ^ p[2:0]``, word ``{p, b[6:4]}``, half ``b[3]``
+       (0 = bits [15:0], 1 = bits [31:16])
+   * - early count of pixel ``p``
+     - bank ``p[2:0]``, early register ``p[4:3]`` (a 16-bit register beside the
+       pipeline, no SRAM access)
+
+Eight 256 x 32 macros hold 32 pixels x 128 bins x 16 bits exactly. Bank ``k`` is
+macro ``k``. As an example, bin 37 of pixel 9 has ``b = 0100101`` and
+``p = 01001``, so it lives in bank ``101 ^ 001 = 4``, word ``01001010`` = 74,
+lower half. Rotating the bank by the pixel's low bits spreads a return that all
+pixels see in one coarse bin (a wall) over all eight banks.
+
+
+Crossbar and bank pipeline
+==========================
+
+A queue entry is 10 bits, ``{early, half, addr[7:0]}``. For an early entry
+``addr = {p, 3'b000}``.
+
+Per bank and per cycle, let n be the occupancy before the edge. The cycle's
+entries for this bank are taken in lane order while n plus the number taken is
+below ``QUEUE_DEPTH``. The rest are dropped, and each drop adds one to the
+bank's 16-bit saturating drop counter. A head issued at the same edge does not
+make room for that edge's entries, and an entry written at edge t can be issued
+at t+1 at the earliest, so n' = n - issued + taken. With depth 4 and four hits
+on one bank in every cycle, the first cycle's four are kept, none of the
+second's, and one per cycle after that.
+
+Each bank does one operation per cycle, chosen in the order clear sweep, scan
+read, queue head. A normal entry increments the addressed half of its word,
+saturating at 65535. An early entry increments ``early[addr[7:6]]`` of its bank,
+also saturating. A scan operation reads the word and writes 0. The sweep writes
+0 to words 0 to 255 in the 256 cycles after ``rst_core_n`` is released.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - action
+   * - E0
+     - address on ``A_ADDR``, read issued
+   * - E1
+     - ``DOUT`` captured in ``rdata``, with no logic in front of it
+   * - E1 to E2
+     - select the source, increment the addressed half with saturation, merge
+   * - E2
+     - whole word written on port B, and also captured in ``wdata1``
+
+A following operation on the same word reads stale data, so it takes its data
+from the pipeline:
+
+* at distance 1 it uses ``wdata1``.
+* at distance 2 its port A read is not issued (``A_REN`` low when ``A_ADDR``
+  equals the port B write address on that edge), and it uses ``wdata2``, the
+  word written at the previous edge.
+* distance 1 takes priority over distance 2.
+
+The macro does not define what a port A read returns when port B writes the
+same word on that edge, and the kit's model hides the case, so the read is
+suppressed rather than used. The ``bank_ram`` wrapper asserts that port A never reads the
+address that port B writes at the same edge. Scan reads and sweep writes use the
+same slots, so the bypass covers them too.
+
+Every bank has its own ``clock_gate``, enabled when the bank has a queue entry,
+a scan request, a sweep, an operation in flight, an early clear, or is in reset.
+
+
+Scan arithmetic
+===============
+
+``scan_start`` starts the scan. It walks pixels 0 to 31 in order and bins 0 to
+127 of each at one bin per cycle. It reads each word once, for bins ``b`` and
+``b + 8``, and keeps the upper half for eight cycles, so each bank gives the
+scan one slot in sixteen. Every read clears the word. E is the early count of
+the pixel if its active window is zoom and 0 otherwise, and the early count is
+cleared when read in either case. A full scan takes about 4,200 clk_core cycles
+(29 us) when the packer keeps up.
+
+All arithmetic is on integers, and the Python model matches it bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - quantity
+     - width
+     - rule
+   * - h_i
+     - 16
+     - bin i of the pixel as read
+   * - S_i
+     - 23
+     - S_0 = 0, S_(i+1) = S_i + h_i, full precision
+   * - D_i
+     - 25, signed
+     - N - E - S_i, with N the active N (0 taken as 1)
+   * - q_i
+     - 12
+     - 4095 if D_i <= 0 or h_i >= D_i, else floor(h_i x 4096 / D_i)
+   * - r_i
+     - 15
+     - q_i + T[q_i >> 6]
+   * - F_i
+     - 18
+     - r_(i-2) + 2 r_(i-1) + 4 r_i + 2 r_(i+1) + r_(i+2), with r = 0 outside
+       bins 0 to 127
+   * - total
+     - 16
+     - min(65535, S_128)
+
+D_i is the number of laser cycles in which the pixel could still detect a photon
+at bin i, and r_i is ``-ln(1 - h_i / D_i)`` in units of 1/4096. The quotient is
+exact. When a division is needed, 0 < D_i <= 8191 and h_i < D_i, so a 25-bit
+dividend ``h_i x 4096`` and a 13-bit divisor give 12 quotient bits. We compute
+it with a pipelined restoring divider, one quotient bit per stage, so the scan
+still takes one bin per cycle. The widths cover the extremes. S_128 is at most
+128 x 65535 = 8,388,480, r is at most 4095 + 15810 = 19905, and F is at most
+10 x 19905 = 199,050.
+
+Logarithm table
+---------------
+
+T holds the part of ``-ln(1 - x)`` that is not linear, sampled at the middle of
+each 64-code segment of q::
+
+    T[k] = floor(4096 * (-ln(1 - x_k) - x_k) + 0.5),  x_k = (64k + 32) / 4096,  k = 0..63
+
+The 64 values below follow from that formula. They were computed with this
+snippet:
+
+.. code-block:: python
+
+   import math
+   T = [math.floor(4096 * (-math.log(1 - (64 * k + 32) / 4096)
+                          - (64 * k + 32) / 4096) + 0.5) for k in range(64)]
+
+The closest any entry comes to a rounding tie is 0.005 (k = 30 and k = 54), so
+double precision gives the exact table.
+
+Row k0 of the table holds T[k0] to T[k0 + 7].
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+k0     +0     +1     +2     +3     +4     +5     +6     +7
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+0      0      1      3      6      11     16     23     31
+8      40     50     62     75     90     106    124    144
+16     165    188    213    240    270    301    334    370
+24     409    450    493    540    590    643    699    760
+32     824    892    964    1042   1124   1212   1305   1405
+40     1512   1626   1748   1879   2020   2172   2335   2512
+48     2704   2913   3142   3393   3671   3980   4325   4717
+56     5166   5688   6308   7066   8031   9346   11374  15810
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Peak and next window
+--------------------
+
+The threshold ``thr`` is the active coarse threshold for a coarse window and the
+active zoom threshold for a zoom window. A peak is found when the largest F_i is
+at least ``32 x thr``, and the peak bin is the first i at which F is largest.
+
+* peak code = ``32 i + 16`` for a coarse window, ``start + i`` for a zoom window.
+* amplitude = ``F_max[17:2]`` when found, 0 otherwise.
+* next window: when found, zoom with start = clamp(peak code - 64, 0, 3968),
+  otherwise coarse.
+
+The next window goes into the pending copy unless the host wrote that pixel in
+this pass. For example, a coarse peak at bin 37 gives peak code 1200 and a zoom
+window from 1136 to 1263 for the next pass. A zoom peak at i = 70 in that
+window gives peak code 1206 and the start 1142.
+
+A pixel's reads start only when the FIFO's write-side space minus the records
+already in flight in the scan is above zero, so the scan waits while the FIFO is
+full and never loses a record.
+
+
+Records
+=======
+
+Each pass sends 33 records of 64 bits, one per pixel in pixel order and then a
+trailer. Bit 63 tells them apart.
+
+.. list-table:: Pixel record
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [63]
+     - 0
+   * - [62:58]
+     - pixel
+   * - [57]
+     - window kind of this pass (0 coarse, 1 zoom)
+   * - [56]
+     - peak found
+   * - [55:44]
+     - peak code (0 if not found)
+   * - [43:28]
+     - amplitude (0 if not found)
+   * - [27:12]
+     - total count, min(65535, S_128)
+   * - [11:0]
+     - window start (0 for coarse)
+
+.. list-table:: Trailer
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [63]
+     - 1
+   * - [62:48]
+     - pass number, 0 for the first pass after ``rst_core_n``, plus 1 per
+       trailer, wrapping at 15 bits
+   * - [47:32]
+     - drops of this pass, the sum of the eight bank drop counters, saturating
+       at 65535
+   * - [31:16]
+     - dead-time count
+   * - [15:13]
+     - 0
+   * - [12:0]
+     - active N as stored (0 stays 0)
+
+
+Result FIFO
+===========
+
+``result_fifo`` holds 8 records of 64 bits in plain flops without reset. The
+write side on clk_core and the read side on clk_rd each keep a 4-bit binary
+pointer and a registered 4-bit Gray copy, which crosses through ``sync_2ff``.
+The write side's space is ``8 - (wptr - rptr_synced)`` and a record is written
+when the scan asks and the space is above zero. The read side registers
+``res_valid``, ``res_data`` and ``res_level``, and ``rptr`` points at the
+presented record while ``res_valid`` is high.
+
+At each clk_rd edge:
+
+* a pop is ``res_valid & res_ready``. A normal pop advances ``rptr``. A pop of a
+  detached record clears ``res_valid`` and the detached flag and leaves
+  ``rptr`` alone.
+* when the read side is not flushing, ``res_valid`` is low or a pop happens, and
+  the synchronised write pointer differs from the read pointer after the pop,
+  ``res_data`` loads ``mem[rptr']`` and ``res_valid`` goes high. A pop with
+  nothing to load clears ``res_valid``.
+* ``res_level`` loads the synchronised write pointer minus the read pointer
+  after this edge's pop, or 0 while flushing.
+
+``res_level`` thus counts the presented record and those behind it, and since
+the write pointer it sees is never ahead of the real one, it never overstates.
+No path runs from ``res_ready`` to an output port.
+
+Flush handshakes
+----------------
+
+A reset of either side empties the FIFO through a handshake, and the pointers
+are cleared only inside it. Clearing the write pointer directly would make its
+Gray copy jump several bits at once, and the read side could sample a code that
+was never written. The core side has ``wreq`` (reset value 1) and ``wack``, the
+read side ``rreq`` (reset value 1) and ``rack``, and each crosses through
+``sync_2ff``.
+
+Core-initiated, after ``rst_core_n``:
+
+1. The read side sees ``wreq``. It sets ``rptr`` to 0 and ``rack`` to 1, marks a
+   presented record as detached, and ignores the synchronised write pointer
+   from now on.
+2. The core sees ``rack``. It sets ``wptr`` to 0, holds ``wreq`` two more cycles
+   and drops it.
+3. The read side sees ``wreq`` low and drops ``rack``.
+4. The core sees ``rack`` low and the flush is done.
+
+Read-initiated, after ``rst_rd_n``:
+
+1. The core sees ``rreq``. It sets ``wptr`` to 0 and ``wack`` to 1, ignores the
+   synchronised read pointer and reports no space.
+2. The read side sees ``wack``. It sets ``rptr`` to 0, holds ``rreq`` two more
+   cycles and drops it.
+3. The core sees ``rreq`` low and drops ``wack``.
+4. The read side sees ``wack`` low and the flush is done.
+
+The write side reports no space while ``wreq``, ``wack``, the synchronised
+``rreq`` or the synchronised ``rack`` is high. The read side is flushing, loads
+no new record and shows ``res_level`` 0 while ``rreq``, ``rack``, the
+synchronised ``wreq`` or the synchronised ``wack`` is high.
+
+A record on the port when ``rst_core_n`` arrives stays there until
+``res_ready`` takes it, because the port registers belong to ``rst_rd_n`` alone.
+Without the detached flag, taking it would move ``rptr`` from 0 to 1 while
+``wptr`` is 0, and ``res_level`` would read 15. The detached pop drops the
+record without moving the pointer.
+
+
+Through-bus
+===========
+
+``thru_pipe`` is two clk_rd register stages on ``{thru_in_valid,
+thru_in_data}`` with no logic between them, so ``thru_out`` follows ``thru_in``
+by exactly two clk_rd cycles. ``rst_rd_n`` clears the two valid bits and leaves
+the data bits alone. Both stages sit by the south pins with the rest of the
+clk_rd domain, and the wires from the north pins run down the spine.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is (standard cells + macros) / core area, as placed. The
+requirements, section Floorplan, set it to 52% at an aspect ratio of 1.6:1 with
+the long edges north and south.
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - scan flops, about 5,100 at 63.5 um2 (``sg13g2_sdfrbpq_1``)
+     - 0.32 mm2
+   * - other cells, about 20,000
+     - 0.18 mm2
+   * - standard cells (estimate)
+     - 0.50 mm2
+   * - eight macros, 702.83 x 136.97 um each
+     - 0.770 mm2 (770,133 um2)
+   * - core at 52%, (0.50 + 0.770) / 0.52
+     - 2.44 mm2
+   * - core at 1.6:1
+     - about 1,980 x 1,235 um
+
+The outline is recomputed from the measured placed area at RTL freeze and then
+fixed, because the four engines tile under the array.
+
+Macros and channels
+-------------------
+
+Two columns of four macros stand against the west and east core edges, in R0 and
+MX only. Every signal pin of the macro is on Metal2 along one long edge, with the
+data pins spread over the whole 703 um at about 21 um per bit and the address,
+enable and clock pins near the middle. Each pair of macros faces one bank
+channel with its pin edges, and the channel holds both banks' pipelines. Macro
+RAM k is bank k.
+
+.. list-table:: Macro placement (y of the lower edge, before snapping to rows)
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - macros
+     - orientation
+     - y (um)
+     - faces
+   * - RAM0, RAM4
+     - R0
+     - 883.5
+     - upper channel (banks 0, 1 and 4, 5), pins down
+   * - RAM1, RAM5
+     - MX
+     - 622.5
+     - upper channel, pins up
+   * - RAM2, RAM6
+     - R0
+     - 475.5
+     - lower channel (banks 2, 3 and 6, 7), pins down
+   * - RAM3, RAM7
+     - MX
+     - 214.6
+     - lower channel, pins up
+
+The west column spans x = 0 to 702.8 and the east column x = 1,277.2 to 1,980.
+RAM1 and RAM2 (and RAM5 and RAM6) stand back to back 10 um apart. The columns
+leave 215 um free above and below, which is placement area for spine logic
+that spreads out.
+
+Each channel is 124 um from pin edge to pin edge. Inside a 5 um halo on each
+side that leaves 30 rows (113.4 um) over the 703 um length. We size it from the
+cell estimate in section Function. The bank pipelines and early counts are
+6,000 of 21,000 cells, about 29% of the 0.50 mm2, or 35,700 um2 per channel.
+The SRAM pin delay cells add up to 3,400 um2 per channel (two macros of 52
+driven pins, two cells each). That is about 39,100 um2 on 79,700 um2 of rows,
+49% local density, within the 50% we allow so that the channel still routes.
+The bank queues sit in the spine at the channel's mouth.
+
+Spine
+-----
+
+The spine between the columns is 1,980 - 2 x 702.83 = 574 um wide and carries
+the data flow from north to south. ``link_rx`` and ``rate_conv`` sit at the
+north pins, ``config``, ``bin_mapper`` and the bank queues between the two
+channel mouths, ``scan_unit`` below them, and ``result_fifo``, the clk_rd
+domain and ``thru_pipe`` at the south pins. The through-bus wires run straight down the
+spine, so no signal has to cross an SRAM, which blocks Metal1 to Metal4.
+
+::
+
+                 north: clocks, resets | tdc_* | thru_in_*
+   +---------------------------------------------------------------+
+   |                      |  link_rx rate_conv   |                 |
+   | RAM0 R0, pins down   |  config bin_mapper   | RAM4 R0         |
+   |  channel banks 0, 1  |  queues 0,1 | 4,5    |  channel 4, 5   |
+   | RAM1 MX, pins up     |                      | RAM5 MX         |
+   | RAM2 R0, pins down   |  scan_unit           | RAM6 R0         |
+   |  channel banks 2, 3  |  queues 2,3 | 6,7    |  channel 6, 7   |
+   | RAM3 MX, pins up     |  result_fifo         | RAM7 MX         |
+   |                      |  clk_rd, thru_pipe   |                 |
+   +---------------------------------------------------------------+
+     west: scan_*     south: thru_out_* res_* clk_rd rst_rd_n
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - side
+     - ports
+     - pins
+     - placement
+   * - north
+     - ``clk_core``, ``clk_tdc``, ``rst_core_n``, ``rst_tdc_n``, ``tdc_*``,
+       ``thru_in_*``
+     - 285
+     - over the spine, clocks at the centre, ``thru_in_*`` at the east end
+   * - south
+     - ``thru_out_*``, ``res_*``, ``res_ready``, ``clk_rd``, ``rst_rd_n``
+     - 201
+     - over the spine, ``thru_out_*`` under ``thru_in_*``
+   * - west
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - in the free strip above RAM0
+
+North and south pins are on Metal2 at four tracks (1.68 um), so the 285 north
+pins take 479 um of the spine's 574 um. West pins are on Metal3. Signals use
+Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+
+Clock trees
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - clock
+     - tree
+   * - clk_core
+     - root at the north centre, trunk down the spine, one branch per bank
+       channel and one for the spine logic, the bank and scan clock gates at
+       their branch points, insertion at most 2.7 ns and skew at most 0.5 ns
+       over every sink, SRAM clock pins included
+   * - SRAM clock pins
+     - tapped ahead of the bank leaf buffers so they lead the bank flops by
+       about 0.2 ns at the slow corner, inside the 0.5 ns skew
+   * - clk_tdc
+     - small tree at the north centre for ``link_rx``, delayed at its root so
+       its mean insertion is within 0.3 ns of clk_core's
+   * - clk_rd
+     - compact tree at the south, insertion at most 2.7 ns, skew at most 0.5 ns
+
+The longest clk_core branch runs about 1.8 mm, from the north centre to the far
+end of a lower channel. We expect an insertion of about 2.0 ns there at the slow
+corner (estimate). clk_tdc must match clk_core because the phase flop is
+sampled on the same edge that launches it. The port budgets count from the mean
+clock arrival at the port registers, so every port register of a clock sits on
+a few leaf buffers close to its pins.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - layer
+     - direction
+     - size
+     - role
+   * - Metal1
+     - horizontal
+     - 0.44 um follow-pin rails
+     - standard-cell supply, via stacks to TopMetal1 at every crossing
+   * - Metal5
+     - horizontal
+     - 2.0 um, VDD and VSS each every 30.24 um (8 rows)
+     - crosses every macro's Metal4 supply stripes, joins TopMetal1
+   * - TopMetal1
+     - vertical
+     - 4.0 um, VDD and VSS each every 75.6 um
+     - the block's supply pins, fed by the chip's TopMetal2
+
+The macro's supply pins are vertical Metal4 stripes over its whole width. VDD
+covers the 47 um next to the pin edge and VDDARRAY the other 84 um, and VSS the
+full height. The 30.24 um strap pitch puts at least one VDD strap over the VDD
+zone and two over the VDDARRAY zone of every macro in either orientation.
+VDDARRAY connects to VDD. No net of the block uses TopMetal2.
+
+Static drop must stay within 3% of the supply on each rail (36 mV at 1.2 V) at
+the sustained workload. We estimate the current at about 40 mA. The four
+macros that update every cycle take 34 mW (26.0 pJ per read and 33.4 pJ per
+write from the macro's typical Liberty, at 144 MHz), and the standard cells
+about 15 mW, which is a rough figure until the power report exists. A Metal1 rail between two
+TopMetal1 straps (75.6 um, 23 ohm) carries about 20 uA in the busiest channel
+and drops below 0.1 mV. A Metal5 strap segment over an active macro carries
+about 0.2 mA over 3.9 ohm and drops about 0.1 mV. The drop therefore sits in the
+via stacks and in the chip's feed spacing, and sign-off measures it.
+
+
+Sizes and margins
+=================
+
+Figures in this section are at the slow corner (1.08 V, 125 C) unless stated,
+and they are estimates until the routed database exists.
+
+SRAM read path
+--------------
+
+``DOUT`` goes straight into ``rdata`` because the macro's clock-to-``DOUT`` uses
+most of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ns
+   * - clk_core period
+     - 6.944
+   * - setup uncertainty
+     - -0.208
+   * - SRAM clock lead over ``rdata``
+     - +0.20
+   * - clock-to-``DOUT`` (Liberty, by slew and load)
+     - -5.25 to -5.50
+   * - 5% OCV on the macro arc
+     - -0.26 to -0.28
+   * - 5% OCV on the clock after the branch point
+     - -0.05
+   * - ``DOUT`` to ``rdata`` wire
+     - -0.05
+   * - ``rdata`` setup
+     - -0.30
+   * - slack
+     - +0.76 to +1.03
+
+No buffer or delay cell may go on this path. The fast-corner clock-to-``DOUT``
+(1.9 to 2.0 ns) meets hold without help.
+
+Same-word loop
+--------------
+
+The loop runs from ``wdata1`` through the source select, the increment and the
+merge back to ``wdata1`` in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ns
+   * - ``wdata1`` clock-to-Q
+     - 0.40
+   * - source select (``rdata``, ``wdata1``, ``wdata2``, registered select)
+     - 0.45
+   * - half select
+     - 0.35
+   * - 16-bit increment with saturation
+     - 1.45
+   * - merge
+     - 0.35
+   * - wire across half the channel
+     - 0.30
+   * - ``wdata1`` setup
+     - 0.30
+   * - path
+     - 3.60
+   * - slack after uncertainty and 5% OCV
+     - about +2.9
+
+The bank flops of one channel share leaf buffers, so the loop needs no hold
+cell. The same merged word goes to ``B_DIN``, where the macro's setup is
+negative (about -0.6 ns) and two delay cells of at most 0.85 ns each still leave
+about 2 ns.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 30 16
+
+   * - ports
+     - budget
+     - time left
+     - inside the block (estimate)
+     - setup slack
+   * - ``tdc_*``
+     - valid 6.5 ns after the edge, held 0.8 ns
+     - 6.97 ns
+     - pin wire and buffer 0.3, setup 0.3
+     - +6.4
+   * - ``thru_in_*``
+     - input 5.0 ns, min 0
+     - 4.70 ns
+     - 1.2 mm of buffered spine wire 0.9, setup 0.3
+     - +3.5
+   * - ``thru_out_*``
+     - output 4.0 ns
+     - 5.70 ns
+     - clock-to-Q 0.45, buffer and wire 0.35
+     - +4.9
+   * - ``res_data``, ``res_valid``, ``res_level``
+     - output 4.5 ns
+     - 5.20 ns
+     - clock-to-Q 0.45, buffer and wire 0.35
+     - +4.4
+   * - ``res_ready``
+     - input 5.0 ns
+     - 4.70 ns
+     - buffer 0.3, pop and pointer select 0.6, read mux and fanout to 75 flops
+       1.3, setup 0.3
+     - +2.2
+
+Hold at the ports needs no delay cells. The TDC link holds for 0.8 ns, which
+covers the hold time, 0.05 ns of uncertainty and the port registers' skew to the
+mean. ``thru_in_*`` may change right at the edge, and its 1.2 mm of spine wire
+(at least 0.3 ns at the fast corner) covers the same items because stage one
+sits at the south end.
+
+Hold-fix budget
+---------------
+
+Hold-fix cells may take at most 8% of the standard-cell area, 0.08 x 0.50 mm2 =
+40,000 um2, because the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - source
+     - cause and answer
+     - budget
+   * - SRAM pins
+     - input hold 0.70 to 1.16 ns at slow (0.28 to 0.50 ns at fast) against a
+       flop clock-to-Q of 0.24 to 0.46 ns, reduced by the 0.2 ns SRAM clock
+       lead, one or two ``sg13g2_dlygate4sd3_1`` (16.3 um2) on each of 416
+       driven pins (52 per macro)
+     - 13,600 um2
+   * - crossings
+     - clk_tdc to clk_core on coincident edges, only the phase sampler keeps a
+       real check
+     - 2,000 um2
+   * - scan hops
+     - domain changes on a chain, answered by lockup latches
+     - 3,000 um2
+   * - through-bus
+     - input with minimum delay 0, answered by the spine wire
+     - 2,000 um2
+   * - other
+     - reserve
+     - 19,400 um2
+
+The 416 driven pins per block are ``A_ADDR[7:0]``, ``A_REN``, ``A_MEN``,
+``B_ADDR[7:0]``, ``B_WEN``, ``B_MEN`` and ``B_DIN[31:0]`` of each macro. A delay
+cell on an SRAM input also adds to that path's setup, which the margins above
+allow for.
+
+Scan chains
+-----------
+
+Every flop is on one of eight chains, the through-bus and synchroniser flops
+included. With about 5,100 flops a chain holds about 640 (5,100 / 8 = 637.5),
+and chains are balanced within 5%. A full load takes about 640 x 40 ns =
+25.6 us. Chains are stitched by placement and keep each domain's flops
+together. Where a chain passes from one domain to another it goes through a
+lockup latch (``sg13g2_dllrq_1``) clocked by the launching domain, which gives
+the hop half a shift cycle of hold margin. A synchroniser's first stage is
+always followed on the chain by its own second stage, and no chain ends on a
+first stage. ``scan_out`` is tied to 0 in the RTL and the chains are stitched in
+the flow. In shift, ``scan_in`` and ``scan_out`` are timed with 10 ns of input
+and output delay against ``scan_clk``.
