@@ -1,0 +1,17 @@
+// Integrated clock gate cell, test enable forces the clock on
+
+module clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  sg13g2_slgcp_1 gate_cell (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_enable)
+  );
+
+endmodule
