@@ -18,29 +18,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.944, "target_ns": 6.944},
-    {"port": "clk_tdc", "period_ns": 13.888, "target_ns": 13.888},
-    {"port": "clk_rd", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 6.944,
+      "target_ns": 6.944
+    },
+    {
+      "port": "clk_tdc",
+      "period_ns": 13.888,
+      "target_ns": 13.888
+    },
+    {
+      "port": "clk_rd",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_tdc_n", "active": "low", "sync": false},
-    {"port": "rst_rd_n", "active": "low", "sync": false}
+    {
+      "port": "rst_tdc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rd_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hist_engine_tb",
-    "files": ["tb/hist_engine_tb.sv"],
+    "files": [
+      "tb/hist_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic",
+      "+test=thresholds",
+      "+test=wall",
+      "+test=random",
+      "+test=workload",
+      "+test=reset_tdc",
+      "+test=reset_core",
+      "+test=reset_rd",
+      "+test=reset_min",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hist_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/hist_engine.func.sdc"]},
-  "goal": {"figure": "bench_updates_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/hist_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
