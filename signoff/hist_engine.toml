@@ -25,3 +25,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis"
+
+# scan shift: every data port is timed against scan_clk with a quarter of its period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [4.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 15

@@ -1,0 +1,36 @@
+# hist_engine
+
+# Physical flow, in a make of its own so that its settings stay out of the other targets
+FLOW_TARGETS = synth floorplan scan pdn global-place place image \
+	check-floorplan check-floorplan-bad check-flow ci-flow
+
+.PHONY: $(FLOW_TARGETS)
+$(FLOW_TARGETS):
+	$(MAKE) -f flow/flow.mk $@
+
+# Function: model, cases, bench and mutants through the sign-off command
+SIGNOFF_CONFIG = signoff/hist_engine.toml
+SIGNOFF_JOBS ?= 6
+
+.PHONY: test model-test cases-check bench mutants coverage ci-early
+
+test: model-test cases-check bench mutants
+
+model-test:
+	python3 -m unittest discover -s model
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+# Constraints and taps on the globally placed database, every mode and corner
+ci-early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_gpl.odb -j $(SIGNOFF_JOBS)

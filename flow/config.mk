@@ -1,0 +1,81 @@
+# hist_engine flow settings: ORFS reads this file for synthesis, and the own
+# stages in flow/scripts read the same variables.
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = hist_engine
+export DESIGN_NICKNAME = hist_engine
+
+# Design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(FLOW_DIR)/hist_engine.func.sdc
+export SYNTH_HDL_FRONTEND ?= slang
+
+# SRAM macro
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# Corners: timing is repaired at slow and fast together
+export CORNERS = slow fast
+
+# Synthesis
+# Cells are mapped against the slow corner, where setup is closed, instead of
+# the typical library that the platform gives synthesis.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 6944
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# Standard cells are estimated at 0.50 mm2 as placed, the eight macros take
+# 770,133 um2, and both together fill 52% of the core: 2.44 mm2, which at
+# 1.6:1 is 1,977 x 1,236 um. On the site grid that is 4,125 sites of 0.48 um
+# by 327 rows of 3.78 um.
+export CORE_WIDTH = 1980.00
+export CORE_HEIGHT = 1236.06
+export CORE_MARGIN = 10.08
+export CORE_UTILIZATION_TARGET = 52
+export CORE_UTILIZATION_TOLERANCE = 3
+export MACRO_HALO = 10.0
+
+# A bank channel holds two banks' logic at 50% density. Each bank has about
+# 17,200 um2 after synthesis, 2,900 um2 more with scan flops and 1,500 um2 of
+# delay cells on its 50 driven SRAM pins, so 43,000 um2 at 50% over the
+# 700 um macro edge gives 123 um between the facing pin edges.
+export BANK_CHANNEL = 125.0
+
+# Pins: share of the spine, from the west, for the clocks, resets, TDC link
+# and result stream; the through-bus takes the east part.
+export PIN_THRU_SPLIT = 0.5
+export PIN_MIN_DISTANCE = 0.96
+export TIE_SEPARATION = 0
+
+# Power grid
+export PDN_RAIL_WIDTH = 0.44
+export PDN_M5_WIDTH = 1.8
+export PDN_M5_PITCH = 37.8
+export PDN_TM1_WIDTH = 2.2
+export PDN_TM1_PITCH = 75.6
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing layers: signals from Metal2 to Metal5, supplies up to TopMetal1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAX_SUPPLY_LAYER = TopMetal1
+
+export NUM_CORES ?= 8

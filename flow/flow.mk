@@ -1,0 +1,159 @@
+# hist_engine physical flow: ORFS synthesis, then own OpenROAD stages.
+# Each stage is redone only when the digest of its inputs changes.
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+BUILD = build/flow
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+
+export FLOW_SCRIPTS = $(CURDIR)/flow/scripts
+export FLOW_SDC = $(CURDIR)/flow/hist_engine.func.sdc
+export FLOW_REPORTS = $(CURDIR)/$(REPORTS)
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STAMP = flow/scripts/stamp.sh
+COMMON = flow/scripts/load.tcl flow/scripts/stamp.sh
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+# Runs one OpenROAD stage: $(1) script, $(2) input, $(3) log name
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	FLOW_IN=$(2) FLOW_OUT=$@ $(OPENROAD) flow/scripts/$(1) > $(LOGS)/$(3).log 2>&1 \
+		|| { tail -20 $(LOGS)/$(3).log; exit 1; }
+	@grep "^stage .*done in" $(LOGS)/$(3).log
+endef
+
+.PHONY: synth floorplan scan pdn global-place place image check-floorplan \
+	check-floorplan-bad check-flow ci-flow FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/3_pdn.odb
+global-place: $(BUILD)/4_gpl.odb
+place: $(BUILD)/4_place.odb
+image: $(REPORTS)/placement.png
+
+# Synthesis
+SYNTH_SETTINGS = PLATFORM DESIGN_NAME SYNTH_HDL_FRONTEND LIB_FILES ADDITIONAL_LEFS \
+	ABC_CLOCK_PERIOD_IN_PS ABC_AREA SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE DONT_USE_CELLS
+
+# Passed on to ORFS, so that they can be set on make's command line too
+SYNTH_TUNABLES = SYNTH_HDL_FRONTEND ABC_CLOCK_PERIOD_IN_PS ABC_AREA SYNTH_HIERARCHICAL
+
+$(BUILD)/synth.key: FORCE
+	@$(STAMP) $@ "$(call settings,$(SYNTH_SETTINGS))" $(VERILOG_FILES)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(ORFS_WORK)
+	start=$$(date +%s); \
+	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+		$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+		NUM_CORES=$(NUM_CORES) $(foreach name,$(SYNTH_TUNABLES),$(name)="$($(name))") \
+		synth > $(LOGS)/1_synth.log 2>&1 \
+		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
+	echo "stage synth: done in $$(( $$(date +%s) - start )) s"
+	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORTS)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan
+FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO BANK_CHANNEL \
+	PIN_THRU_SPLIT PIN_MIN_DISTANCE TIE_SEPARATION IO_PLACER_H IO_PLACER_V
+
+$(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ "$(call settings,$(FLOORPLAN_SETTINGS))" $< \
+		flow/scripts/floorplan.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key
+	$(call run_stage,floorplan.tcl,$(BUILD)/1_synth.v,2_floorplan)
+
+# Scan flops, before the grid
+$(BUILD)/scan.key: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ "" $< flow/scripts/scan_replace.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.key
+	$(call run_stage,scan_replace.tcl,$(BUILD)/2_floorplan.odb,3_scan)
+
+# Power grid
+PDN_SETTINGS = MACRO_HALO PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH \
+	MAX_SUPPLY_LAYER
+
+$(BUILD)/pdn.key: $(BUILD)/3_scan.odb FORCE
+	@$(STAMP) $@ "$(call settings,$(PDN_SETTINGS))" $< \
+		flow/scripts/pdn.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.key
+	$(call run_stage,pdn.tcl,$(BUILD)/3_scan.odb,3_pdn)
+
+# Global placement
+$(BUILD)/gpl.key: $(BUILD)/3_pdn.odb FORCE
+	@$(STAMP) $@ "$(call settings,PLACE_DENSITY)" $< \
+		flow/scripts/global_place.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/4_gpl.odb: $(BUILD)/gpl.key
+	$(call run_stage,global_place.tcl,$(BUILD)/3_pdn.odb,4_gpl)
+
+# Repair, detailed placement, timing repair and reports
+PLACE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+$(BUILD)/place.key: $(BUILD)/4_gpl.odb FORCE
+	@$(STAMP) $@ "$(call settings,$(PLACE_SETTINGS))" $< \
+		flow/scripts/place.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/4_place.odb: $(BUILD)/place.key
+	$(call run_stage,place.tcl,$(BUILD)/4_gpl.odb,4_place)
+
+# Placement picture
+$(BUILD)/image.key: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ "" $< flow/scripts/image.tcl
+
+# Drawn without a window: under xvfb-run where it exists, else Qt's offscreen platform
+GUI_RUN = $(if $(shell command -v xvfb-run),xvfb-run -a,env QT_QPA_PLATFORM=offscreen)
+
+$(REPORTS)/placement.png: $(BUILD)/image.key
+	@mkdir -p $(LOGS) $(REPORTS)
+	FLOW_IN=$(BUILD)/4_place.odb FLOW_OUT=$(CURDIR)/$@ $(GUI_RUN) $(OPENROAD) \
+		flow/scripts/image.tcl > $(LOGS)/image.log 2>&1 || { tail -5 $(LOGS)/image.log; exit 1; }
+	@test -s $@
+
+# Checks
+# check-floorplan holds the placed design to the floorplan and scan targets,
+# and shows on a small bad case that the same check fails.
+FLOORPLAN_CHECK = flow/scripts/check_floorplan.tcl
+BAD_CASE = tests/cases/floorplan_bad
+
+check-floorplan: $(BUILD)/4_place.odb check-floorplan-bad
+	@mkdir -p $(LOGS)
+	@FLOW_IN=$(BUILD)/4_place.odb $(OPENROAD) $(FLOORPLAN_CHECK) > $(LOGS)/check_floorplan.log 2>&1; \
+		status=$$?; grep "^check" $(LOGS)/check_floorplan.log; exit $$status
+
+check-floorplan-bad:
+	@mkdir -p $(LOGS)
+	@if FLOW_IN=$(BAD_CASE)/placed.def CHECK_SETTINGS=$(BAD_CASE)/settings.tcl \
+		$(OPENROAD) $(FLOORPLAN_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: the bad case passed the check"; exit 1; fi
+	@status=0; while read -r item; do \
+		if ! grep -q "^check FAIL $$item" $(LOGS)/check_floorplan_bad.log; then \
+			echo "check-floorplan-bad: no failure for $$item"; status=1; fi; \
+	done < $(BAD_CASE)/expected.txt; \
+	[ $$status -eq 0 ] && echo "check-floorplan-bad: failed as expected"; exit $$status
+
+# Constraints in both modes, macros and supplies after global placement
+check-flow: $(BUILD)/4_gpl.odb
+	@mkdir -p $(LOGS)
+	@status=0; for mode in func shift; do \
+		FLOW_IN=$(BUILD)/4_gpl.odb CHECK_SDC=$(CURDIR)/flow/hist_engine.$$mode.sdc \
+			$(OPENROAD) flow/scripts/check_flow.tcl > $(LOGS)/check_flow_$$mode.log 2>&1 || status=1; \
+		grep "^check" $(LOGS)/check_flow_$$mode.log | grep -v "^check PASS supply/.*/" ; \
+	done; exit $$status
+
+ci-flow: check-flow
