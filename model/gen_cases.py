@@ -145,6 +145,17 @@ class Case:
         self.lines.append(model.stim_line(model.CMD_END, 0))
         return self.lines, model.exp_lines(self.engine.records)
 
+    def early_matters(self, pixel):
+        """True if the pixel's record in the pass now in drain changes when its early count is taken as 0."""
+        engine = self.engine
+        active = engine.active
+        records = []
+        for early in (engine.early[pixel], 0):
+            result = model.scan_pixel(engine.histogram[pixel], early, active.kind[pixel], active.start[pixel],
+                                      active.n, active.thr_coarse, active.thr_zoom)
+            records.append((result["found"], result["peak"], result["amplitude"]))
+        return engine.early[pixel] > 0 and records[0] != records[1]
+
     @property
     def pending(self):
         return self.engine.pending
@@ -198,8 +209,9 @@ def case_basic():
     case.idle(3)
 
     targets = {
-        0: (300, 0.4), 3: (1200, 0.5), 5: (1210, 0.3), 9: (2500, 0.4), 12: (3900, 0.5),
-        14: (1500, 0.1), 17: (40, 0.4), 20: (4090, 0.4), 26: (2048, 0.4), 31: (700, 0.5),
+        0: (300, 0.4), 3: (1200, 0.5), 5: (1210, 0.3), 9: (2500, 0.4), 11: (2300, 0.4), 12: (3900, 0.5),
+        14: (1500, 0.06), 17: (40, 0.4), 19: (1800, 0.4), 20: (4090, 0.4), 26: (2048, 0.4), 27: (3000, 0.5),
+        31: (700, 0.5),
     }
 
     # coarse pass
@@ -223,6 +235,8 @@ def case_basic():
                 hits.append(timestamp(pixel, rng.randrange(start + 128, 4096)))
         rng.shuffle(hits)
     case.stream(pass_lanes(cycles))
+    # pixels 3, 11, 19 and 27 keep their early counts in one bank
+    expect(all(case.early_matters(p) for p in (3, 11, 19, 27)), "basic: early counts of bank 3")
     second = case.wait()
     expect(sum(pixel_result(second, p)["found"] for p in zoom_pixels) >= 4, "basic: zoom pass")
     expect(sum(pixel_result(second, p)["early"] > 0 for p in zoom_pixels) >= 4, "basic: early hits")
@@ -371,19 +385,32 @@ def case_bypass():
     first = case.wait()
     expect(0 < first["drops"] < 30, "bypass: drops %d" % first["drops"])
 
-    # saturation: every lane on one bin, one update per core cycle
+    # saturation: three lanes of each core cycle on one bin (bank 2), one early hit of pixel 12 (bank 4)
     pixel = 5
     sat_bin = 127
     other_half = 119
+    early_pixel = 12
     case.idle(10)
-    case.word([set_n(8191), set_thr_coarse(2000), coarse_window(pixel)])
+    case.word([set_n(8191), set_thr_coarse(2000), coarse_window(pixel), set_staged(1500), zoom_window(early_pixel)])
     case.idle(3)
     case.word([marker()] + [timestamp(pixel, 32 * other_half + 7)] * 3)
     case.stream([marker()] * 8190)
-    flood = [timestamp(pixel, 32 * sat_bin + rng.randrange(32)) for _ in range(8)]
+    flood = []
+    for lane in range(8):
+        if lane % 4 == 3:
+            flood.append(timestamp(early_pixel, rng.randrange(1500)))
+        else:
+            flood.append(timestamp(pixel, 32 * sat_bin + rng.randrange(32)))
     for _ in range(32800):
         case.word(flood)
     case.idle(4)
+
+    # four more drops on bank 0, so the sum of the bank counters passes 65535
+    eight = [timestamp(27, 32 * 3 + rng.randrange(32)) for _ in range(8)]
+    expect(bank_of(case.engine.active, eight[0]) == 0, "bypass: pixel 27 on bank 0")
+    case.word(eight)
+    case.idle(4)
+    expect(case.engine.drops == [4, 0, 65535, 0, 0, 0, 0, 0], "bypass: bank drop counts")
     case.word([timestamp(pixel, 32 * other_half), timestamp(pixel, 32 * other_half + 31), marker()])
     case.idle(4)
     second = case.wait()
@@ -391,6 +418,8 @@ def case_bypass():
     expect(result["total"] == 65535 and result["found"] and result["peak"] == 32 * sat_bin + 16,
            "bypass: saturated bin")
     expect(second["drops"] == 65535, "bypass: drop count saturates")
+    result = pixel_result(second, early_pixel)
+    expect(result["early"] == 65535 and result["found"], "bypass: early count saturates")
     return case
 
 
@@ -662,8 +691,60 @@ def case_random():
     return case
 
 
+def case_coates():
+    case = Case("coates", 909)
+    rng = case.rng
+    case.idle(200)
+
+    # One bin per pixel and no early hits, so D = N at that bin and its record shows
+    # amplitude = r = q + T[q >> 6] exactly. Pass 0 covers table entries 0-31, pass 1 entries 32-63.
+    for segments, n in ((range(0, 32), 100), (range(32, 64), 173)):
+        case.word([set_n(n), set_thr_coarse(0), set_thr_zoom(0)])
+        case.idle(3)
+        pixels = list(range(model.PIXELS))
+        rng.shuffle(pixels)
+        plan = {}
+        for pixel, segment in zip(pixels, segments):
+            counts = [h for h in range(1, n) if (h * 4096 // n) >> 6 == segment]
+            plan[pixel] = (rng.randrange(2, 126), rng.choice(counts))
+
+        hits = []
+        for pixel, (bin_index, count) in plan.items():
+            if case.pending.kind[pixel]:
+                code = case.pending.start[pixel] + bin_index
+            else:
+                code = 32 * bin_index + rng.randrange(32)
+            hits.extend([timestamp(pixel, code)] * count)
+        rng.shuffle(hits)
+        case.words(pack_distinct([marker()] + hits + [marker()] * n, case.pending))
+        case.idle(4)
+        result = case.wait()
+        expect(result["drops"] == 0, "coates: drops")
+        for pixel, (bin_index, count) in plan.items():
+            record = pixel_result(result, pixel)
+            q = count * 4096 // n
+            expect(record["found"] and record["amplitude"] == q + model.COATES_TABLE[q >> 6],
+                   "coates: pixel %d" % pixel)
+        case.idle(10)
+        expect(all(case.pending.kind), "coates: zoom windows for the second pass")
+    return case
+
+
+def case_short():
+    case = Case("short", 1010)
+    rng = case.rng
+    case.idle(200)
+    case.word([set_n(2), set_thr_coarse(1)])
+    case.idle(3)
+    case.word([marker()] + [timestamp(rng.randrange(32), rng.randrange(4096)) for _ in range(7)])
+    case.word([timestamp(rng.randrange(32), rng.randrange(4096)) for _ in range(6)] + [marker(), marker()])
+    case.idle(4)
+    case.wait()
+    return case
+
+
 CASES = [case_basic, case_thresholds, case_bypass, case_wall, case_settings, case_deadtime, case_workload,
-         case_random]
+         case_random, case_coates, case_short]
 
 
 def build():

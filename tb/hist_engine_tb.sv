@@ -79,7 +79,7 @@ module hist_engine_tb;
   int errors = 0;
   real period_ns = 6.944;
   real rd_offset_ns = 3.217;
-  real watchdog_us = 3000.0;
+  real watchdog_us = 8000.0;
   bit finished = 1'b0;
 
   // clk_core and clk_tdc from one process, so their rising edges share a time step
@@ -1277,6 +1277,14 @@ module hist_engine_tb;
 
     ready_mode = READY_HALF;
     run_case("basic", dead);
+
+    // The scan unit's data path has no reset and its clock stops between scans, so what a
+    // reset leaves in it depends on the reset length. Lengths 4 to 131 cover every bin phase.
+    ready_mode = READY_ALWAYS;
+    for (int len = 4; len < 132; len++) begin
+      core_reset(len, len % 2);
+      run_case("short", 0);
+    end
   endtask
 
   // rst_rd_n alone, with the FIFO full and with it empty
@@ -1406,7 +1414,7 @@ module hist_engine_tb;
     $display("bench: test %s, clk_core %0.3f ns, clk_tdc %0.3f ns, clk_rd %0.1f ns from %0.3f ns", test_name, period_ns, 2.0 * period_ns, RD_PERIOD, rd_offset_ns);
 
     case (test_name)
-      "basic": test_cases('{"basic"}, READY_ALWAYS);
+      "basic": test_cases('{"basic", "coates"}, READY_ALWAYS);
       "thresholds": test_cases('{"thresholds", "bypass"}, READY_HALF);
       "wall": test_cases('{"wall", "settings"}, READY_BURSTY);
       "random": test_cases('{"deadtime", "random"}, READY_BURSTY);
