@@ -36,12 +36,14 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Standard cells are estimated at 0.50 mm2 as placed, the eight macros take
-# 770,133 um2, and both together fill 52% of the core: 2.44 mm2, which at
-# 1.6:1 is 1,977 x 1,236 um. On the site grid that is 4,125 sites of 0.48 um
-# by 327 rows of 3.78 um.
-export CORE_WIDTH = 1980.00
-export CORE_HEIGHT = 1236.06
+# The outline follows the measured placement of the trial netlist at
+# QUEUE_DEPTH 3: standard cells and the eight macros (770,133 um2) took
+# 1,394,067 um2 as placed, and at 52% utilization that asks for a core of
+# 2.681 mm2. With the die (core plus two 10.08 um margins) at 1.6:1 the core
+# is 2,077 x 1,291 um, which on the site grid is 4,327 sites of 0.48 um by
+# 341 rows of 3.78 um: 2,076.96 x 1,288.98 um, die 2,097.12 x 1,309.14 um.
+export CORE_WIDTH = 2076.96
+export CORE_HEIGHT = 1288.98
 export CORE_MARGIN = 10.08
 export CORE_UTILIZATION_TARGET = 52
 export CORE_UTILIZATION_TOLERANCE = 3
@@ -68,6 +70,17 @@ export PDN_TM1_PITCH = 75.6
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan chains, stitched after global placement
+export SCAN_CHAINS = 8
+
+# Clock trees
+# The Liberty fanout limit of 8 holds on clock nets too.
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0.1

@@ -410,7 +410,10 @@ def case_bypass():
     expect(bank_of(case.engine.active, eight[0]) == 0, "bypass: pixel 27 on bank 0")
     case.word(eight)
     case.idle(4)
-    expect(case.engine.drops == [4, 0, 65535, 0, 0, 0, 0, 0], "bypass: bank drop counts")
+    depth = case.engine.queue_depth
+    first_cycle = max(0, 4 - depth)
+    second_cycle = 4 - min(4, max(0, depth - 4))
+    expect(case.engine.drops == [first_cycle + second_cycle, 0, 65535, 0, 0, 0, 0, 0], "bypass: bank drop counts")
     case.word([timestamp(pixel, 32 * other_half), timestamp(pixel, 32 * other_half + 31), marker()])
     case.idle(4)
     second = case.wait()

@@ -12,7 +12,7 @@ WORD_MASK = (1 << WORD_BITS) - 1
 
 MAX16 = 0xFFFF
 ZOOM_START_MAX = 3968
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 3
 
 # Stimulus commands
 CMD_WORD = 0x00

@@ -99,8 +99,8 @@ class Scan(unittest.TestCase):
 
 
 class Engine(unittest.TestCase):
-    def started(self):
-        engine = model.Engine()
+    def started(self, queue_depth=model.QUEUE_DEPTH):
+        engine = model.Engine(queue_depth)
         engine.idle(200)
         engine.word(word_of([set_n(1)]))
         engine.word(word_of([marker()]))
@@ -108,7 +108,7 @@ class Engine(unittest.TestCase):
         return engine
 
     def test_four_taken_four_dropped(self):
-        engine = self.started()
+        engine = self.started(queue_depth=4)
         engine.word(word_of([timestamp(0, 0)] * 8))
         engine.word(word_of([timestamp(0, 0)] * 4))
         engine.word(word_of([marker()]))

@@ -7,7 +7,7 @@
 // FIFO, which is read on clk_rd. The through-bus passes the block in two clk_rd stages.
 
 module hist_engine #(
-  parameter QUEUE_DEPTH = 4
+  parameter QUEUE_DEPTH = 3
 ) (
   input          clk_core,
   input          clk_tdc,
