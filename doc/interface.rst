@@ -12,12 +12,12 @@ records. The block behind these ports is described in the plan.
 
 .. code-block:: verilog
 
-   module hist_engine #(parameter QUEUE_DEPTH = 4) (clk_core, clk_tdc, clk_rd,
+   module hist_engine #(parameter QUEUE_DEPTH = 3) (clk_core, clk_tdc, clk_rd,
        rst_core_n, rst_tdc_n, rst_rd_n, tdc_valid, tdc_type, tdc_pixel, tdc_code,
        thru_in_data, thru_in_valid, thru_out_data, thru_out_valid, res_data,
        res_valid, res_level, res_ready, scan_en, scan_in, scan_out);
 
-``QUEUE_DEPTH`` (default 4, 2 to 8) sets the depth of each bank queue and with
+``QUEUE_DEPTH`` (default 3, 2 to 8) sets the depth of each bank queue and with
 it the drop behaviour under contention.
 
 

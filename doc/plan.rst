@@ -84,10 +84,12 @@ of at least 1,000 cycles in which every lane slot carries a timestamp and the
 four timestamps of each cycle go to distinct banks. The goal is at least 4,000
 with no drop. The same run reports the drop rate under uniformly random bins.
 
-``QUEUE_DEPTH`` sizes the bank queues. It is 4 by default and may be set from 2
-to 8. It moves the cell count more than any other choice. We estimate about
-21,000 cells after synthesis at depth 4, which grow to about 31,000 once placed
-and repaired.
+``QUEUE_DEPTH`` sizes the bank queues and may be set from 2 to 8. It moves the
+cell count more than any other choice. The plan estimated about 21,000 cells
+after synthesis at depth 4, growing to about 31,000 once placed and repaired.
+The first placements counted 32,172 cells at depth 4, 31,115 at depth 3 and
+30,449 at depth 2 (runs place-d4, place-d3 and place-d2), so the default is 3,
+the depth nearest the planned size. The estimate below is the plan's.
 
 .. list-table:: Cell estimate after synthesis
    :header-rows: 1

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner over all clocks (ns), hold is the worst hold slack over the slow and fast
+corners (ns), area is standard-cell area as placed (um2) with the utilization
+in brackets. Placement runs use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - place-d4
+     - 2026-12-23
+     - detailed placement
+     - +0.137 (clk_rd)
+     - 0
+     - +0.032 (fast)
+     - not routed
+     - not routed
+     - 639,063 (57.8%)
+     - :doc:`queue-depth`
+   * - place-d3
+     - 2026-12-23
+     - detailed placement
+     - +0.115 (clk_rd)
+     - 0
+     - +0.032 (fast)
+     - not routed
+     - not routed
+     - 623,934 (57.0%)
+     - :doc:`queue-depth`
+   * - place-d2
+     - 2026-12-23
+     - detailed placement
+     - +0.287 (clk_core)
+     - 0
+     - +0.030 (fast)
+     - not routed
+     - not routed
+     - 612,770 (56.6%)
+     - :doc:`queue-depth`
