@@ -64,4 +64,10 @@ pixel register through the 32-entry window lookup of ``bin_mapper`` (6.12 ns of
 budget 5.0 ns). Hold is tightest at the SRAM write-data pins at the fast corner.
 Excerpts of place-d3 are in ``place-d3/``.
 
+The run place-outline repeats place-d3 on the new outline from a clean
+checkout, as continuous integration runs it: 31,134 cells, 624,047 um2 of
+standard cells, utilization 52.2%, and setup WNS at slow of +0.272 ns on
+clk_core and +0.192 ns on clk_rd with ideal clocks. Excerpts and the picture
+are in ``place-outline/``.
+
 Not checked in these runs: clock trees, scan chains, routing and parasitics.

@@ -49,3 +49,13 @@ in brackets. Placement runs use ideal clocks.
      - not routed
      - 612,770 (56.6%)
      - :doc:`queue-depth`
+   * - place-outline
+     - 2026-12-23
+     - detailed placement
+     - +0.192 (clk_rd)
+     - 0
+     - +0.032 (fast)
+     - not routed
+     - not routed
+     - 624,047 (52.2%)
+     - :doc:`queue-depth`

@@ -3,9 +3,15 @@ include = "signoff/hist_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_tdc is clk_core divided by two from one generator, rising edges aligned
+related_clocks = [["clk_core", "clk_tdc"]]
+
+[vars]
+odb = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
+odb = "$odb"
 gds = "build/flow/final.gds"
 
 [[macro]]
@@ -34,3 +40,27 @@ input_ns = [4.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fifo.wptr[3]", "fifo.wptr_gray", "fifo.rptr[3]", "fifo.rptr_gray", "fifo.wreq", "fifo.wack", "fifo.rreq", "fifo.rack"]
+reason = "Gray-coded FIFO pointers (the top bit is shared with the binary pointer) and the flush request and acknowledge of each side, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fifo.storage"]
+to = ["fifo.res_data"]
+reason = "FIFO storage words are read into res_data only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_tdc_n", "rst_rd_n"]
+reason = "each raw reset enters only its own domain's two-flop reset synchroniser"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) at scan hops between clock domains"
