@@ -7,7 +7,8 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Rows 1 to 9 are the faults that review showed. The
 fixed plan was reviewed again and rows R1 to R4 are the cases found then. Every
 fix below is in the plan. Tests are runs of ``tb/hist_engine_tb.sv`` selected
-with ``+test=NAME``. A cover marked planned does not exist yet.
+with ``+test=NAME``, all passing in the sign-off bench. A cover marked planned
+does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,10 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - high
      - ``res_level`` is a register loaded with the synchronised write pointer
        minus the read pointer after the edge's pop.
-     - ``random``, level checked after every pop with a stalling reader
-       (planned). Sign-off timing, port budgets of ``res_ready`` and
-       ``res_level`` (planned).
+     - Every run checks after each edge that ``res_level`` is never above the
+       records still to come, with stalling readers in ``thresholds``, ``wall``
+       and ``random``. Sign-off timing of the ``res_ready`` and ``res_level``
+       budgets: placed with ideal clocks (run place-outline), routed (planned).
    * - 2
      - Markers take lane slots, so over a whole pass at most 3,993 timestamps
        per 1,000 cycles arrive at a 144-cycle laser period, fewer with fill,
@@ -36,7 +38,8 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - The figure counts a steady window of at least 1,000 cycles with every
        slot a timestamp to distinct banks. A second figure gives drops under
        random bins.
-     - ``workload``, ``FIGURE updates_per_kcycle`` and the drop rate (planned).
+     - ``workload``, ``FIGURE updates_per_kcycle`` (4,000 with no drop) and
+       ``FIGURE drop_per_kupdate``.
    * - 3
      - In one bank the stream W, V, W issues the third read of W on the edge
        where port B writes W. The macro defines no result for that, and the
@@ -45,8 +48,8 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - The port A read is not issued when its address equals the port B write
        address, and the data comes from ``wdata2``. ``bank_ram`` asserts that
        the ports never meet.
-     - ``bypass``, same-word updates at distance 1, 2 and 3, with the wrapper
-       assertion in every run (planned).
+     - ``thresholds`` (case bypass), same-word updates at distance 1, 2 and 3,
+       with the wrapper assertion in every run.
    * - 4
      - Lowering N from 1000 to 500 after 700 markers means the pass never ends,
        or Coates divides by D of zero or below. A window written mid-pass mixes
@@ -55,8 +58,8 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - Settings are double-buffered and become active at the start marker. The
        scan writes next windows into the pending copy, and the host's write
        wins.
-     - ``settings``, writes at the start, middle and end of a pass and during
-       the scan (planned).
+     - ``wall`` (case settings), writes at the start, middle and end of a pass
+       and during the scan, host and scan on one window in both orders.
    * - 5
      - After ``rst_core_n`` the first phase sample can fall on an aligned edge,
        so the holding register loads as ``link_rx`` changes and tears the word.
@@ -66,7 +69,7 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - ``rate_conv`` loads only after it has seen the phase flop change. The
        link register and phase flop clear at a clk_tdc edge.
      - ``reset_core`` and ``reset_tdc``, released on each phase in mid-traffic
-       with a configuration packet in the first word (planned).
+       with a configuration packet in the first word.
    * - 6
      - With the packer stalled on pixel 12's record, ``rst_core_n`` reaches the
        read side asynchronously and changes ``res_valid`` and part of
@@ -75,7 +78,7 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - The port registers are reset by ``rst_rd_n`` alone. The core's reset
        arrives as a synchronised flush, and a presented record stays until
        taken.
-     - ``reset_core``, reader stalled and reader taking every cycle (planned).
+     - ``reset_core``, reader stalled and reader taking every cycle.
    * - 7
      - The FIFO storage words, the flush signals and the reset ports had no
        bound, and the timer relates 6.944 and 10.0 ns edges as little as 16 ps
@@ -85,8 +88,10 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - Every clk_core and clk_rd crossing is listed with
        ``set_max_delay -ignore_clock_latency 6.9`` and
        ``set_false_path -hold``. Reset ports are bounded too.
-     - Sign-off, crossing and constrained checks (planned). ``random``, last
-       record and trailer back to back with a slow reader (planned).
+     - Sign-off crossings (passes on the stitched placement) and constrained
+       (passes in the early run on the placed database); the routed run is
+       planned. ``random``, last record and trailer back to back with a slow
+       reader.
    * - 8
      - A wall at one coarse range sends every pixel's hits to one bank. With
        depth 4 only 11 of 32 hits in a burst are kept, and the same lanes lose
@@ -94,8 +99,7 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - medium
      - The bank is ``b[2:0] ^ p[2:0]``, the low bin bits rotated by the pixel's
        low bits.
-     - ``wall``, all 32 pixels at one range in a coarse pass, zero drops
-       (planned).
+     - ``wall``, all 32 pixels at one range in a coarse pass, zero drops.
    * - 9
      - A raw reset held low during shift clears the ``reset_sync`` flops on a
        chain, so the chain stops shifting there.
@@ -111,9 +115,11 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - No flop has an asynchronous clear. Assertion passes the two-flop
        synchroniser like release, and each reset must be low across four edges
        of its own clock.
-     - ``reset_tdc``, ``reset_core``, ``reset_rd`` and ``reset_all`` at the
-       minimum length with the raw edge in every phase (planned). Four-state
-       simulation of the reset (not yet built).
+     - ``reset_min``, every reset at its minimum length alone, together and
+       staggered. Sign-off crossings, reset scheme: each raw reset reaches only
+       its synchroniser. Four-state simulation of the reset (not yet built). An
+       asynchronous clear arriving at different times is a timing effect that
+       simulation cannot show, so the structure is the cover.
    * - R2
      - Had ``rst_core_n`` cleared the write pointer directly, its Gray copy
        would jump several bits at once (5 to 0 changes three), and the read
@@ -122,8 +128,10 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - A flush handshake. The read side drops its pointer and ignores the
        write pointer before the core clears it, and resumes only after the
        core's request falls, two cycles after the clear.
-     - ``reset_core``, ``reset_rd`` and ``reset_all`` with the reset in each
-       cycle of a record transfer (planned).
+     - ``reset_sweep``, ``rst_core_n`` at 16 and ``rst_rd_n`` at 24 offsets
+       around one record transfer. Zero-delay simulation cannot skew the
+       synchroniser bits, so the 6.9 ns bound on every pointer and flush bit
+       (sign-off constrained) carries the rest.
    * - R3
      - One threshold served both passes. A return that fills one coarse bin
        spreads over several zoom bins, so with the threshold set for coarse the
@@ -131,7 +139,7 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - medium
      - Separate coarse and zoom thresholds, chosen by the pixel's active window
        kind.
-     - ``thresholds`` (planned).
+     - ``thresholds``.
    * - R4
      - A record on the port when the core-side flush clears the read pointer
        moves it from 0 to 1 when taken, while the write pointer is 0, so
@@ -139,7 +147,8 @@ with ``+test=NAME``. A cover marked planned does not exist yet.
      - high
      - The flush marks a presented record detached. Its pop clears
        ``res_valid`` and leaves the read pointer alone.
-     - ``reset_core`` with a record held on the port, then taken (planned).
+     - ``reset_core`` with a record held on the port, then taken: the FIFO is
+       empty and ``res_level`` 0 afterwards.
 
 The first review also found that the SRAM input pins need one or two delay
 cells each rather than one, up to 13,600 um2 on 416 pins, which is inside the
