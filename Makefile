@@ -34,3 +34,8 @@ coverage:
 # Constraints and taps on the globally placed database, every mode and corner
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_gpl.odb -j $(SIGNOFF_JOBS)
+
+# Own checks of what the sign-off command does not measure
+include checks/checks.mk
+
+.DEFAULT_GOAL := test

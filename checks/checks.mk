@@ -1,0 +1,86 @@
+# Project checks of the targets that sign-off does not measure. Each check-NAME
+# has a check-NAME-bad that runs it on a small bad case and expects it to fail.
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+CHECKS_OUT = build/checks
+CHECKS_CASES = tests/cases/checks
+CLOCKS_DB ?= build/flow/final.odb
+HOLDFIX_DB ?= build/flow/final.odb
+SCAN_NETLIST ?= build/flow/final.v
+
+# The flow's libraries and LEFs, given to OpenROAD by environment as in the flow
+CHECKS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECKS_SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECKS_ENV = PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_OUT=$(CHECKS_OUT) \
+	SLOW_LIB_FILES="$(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECKS_SRAM)/lib/$(CHECKS_SRAM_NAME)_slow_1p08V_125C.lib" \
+	FAST_LIB_FILES="$(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECKS_SRAM)/lib/$(CHECKS_SRAM_NAME)_fast_1p32V_m55C.lib" \
+	TECH_LEF=$(CHECKS_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS=$(CHECKS_SRAM)/lef/$(CHECKS_SRAM_NAME).lef
+CHECKS_OPENROAD = openroad -exit -no_init -threads 4
+RUN_CHECK = checks/run_check.sh
+
+# Each item in the bad case's list must show as a failure: $(1) check, $(2) log, $(3) list
+define expect_failures
+	@status=0; while read -r item; do \
+		grep -q "^check FAIL $$item " $(2) || { echo "check-$(1)-bad: no failure for $$item"; status=1; }; \
+	done < $(3); \
+	[ $$status -eq 0 ] && echo "check-$(1)-bad: failed as expected"; exit $$status
+endef
+
+.PHONY: checks check-clocks check-holdfix check-xstate check-scan-shift \
+	checks-bad check-clocks-bad check-holdfix-bad check-xstate-bad check-scan-shift-bad
+
+checks: check-clocks check-holdfix check-xstate check-scan-shift
+checks-bad: check-clocks-bad check-holdfix-bad check-xstate-bad check-scan-shift-bad
+
+# Clock insertion and skew, one OpenROAD session for each corner
+check-clocks:
+	@status=0; for corner in slow fast; do \
+		$(RUN_CHECK) clocks/$$corner $(CHECKS_OUT)/clocks_$$corner.log env $(CHECKS_ENV) \
+			CHECK_CORNER=$$corner CHECK_DESIGN=$(CLOCKS_DB) CHECK_SDC=flow/hist_engine.func.sdc \
+			$(CHECKS_OPENROAD) checks/clocks.tcl || status=1; \
+	done; exit $$status
+
+check-clocks-bad:
+	@if $(RUN_CHECK) clocks/slow $(CHECKS_OUT)/bad/clocks.log env $(CHECKS_ENV) CHECK_OUT=$(CHECKS_OUT)/bad \
+		CHECK_CORNER=slow CHECK_DESIGN=$(CHECKS_CASES)/timing_small.def CHECK_SDC=$(CHECKS_CASES)/timing_small.sdc \
+		$(CHECKS_OPENROAD) checks/clocks.tcl > /dev/null; then \
+		echo "check-clocks-bad: the bad case passed"; exit 1; fi
+	$(call expect_failures,clocks,$(CHECKS_OUT)/bad/clocks.log,$(CHECKS_CASES)/clocks_expected.txt)
+
+# Hold-fix area by source, table in build/checks/holdfix.txt
+check-holdfix:
+	@$(RUN_CHECK) holdfix $(CHECKS_OUT)/holdfix.log env $(CHECKS_ENV) CHECK_DESIGN=$(HOLDFIX_DB) \
+		$(CHECKS_OPENROAD) checks/holdfix.tcl
+
+check-holdfix-bad:
+	@if $(RUN_CHECK) holdfix $(CHECKS_OUT)/bad/holdfix.log env $(CHECKS_ENV) CHECK_OUT=$(CHECKS_OUT)/bad \
+		CHECK_DESIGN=$(CHECKS_CASES)/timing_small.def $(CHECKS_OPENROAD) checks/holdfix.tcl > /dev/null; then \
+		echo "check-holdfix-bad: the bad case passed"; exit 1; fi
+	$(call expect_failures,holdfix,$(CHECKS_OUT)/bad/holdfix.log,$(CHECKS_CASES)/holdfix_expected.txt)
+
+# Four-state reset simulation of the RTL; the bad case loses the reset of res_valid
+check-xstate:
+	@$(RUN_CHECK) xstate $(CHECKS_OUT)/xstate.log checks/xstate.sh
+
+check-xstate-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	@cp rtl/result_fifo.v $(CHECKS_OUT)/bad/result_fifo.v
+	@patch -s $(CHECKS_OUT)/bad/result_fifo.v $(CHECKS_CASES)/xstate_res_valid.patch
+	@if $(RUN_CHECK) xstate $(CHECKS_OUT)/bad/xstate.log env CHECKS_OUT=$(CHECKS_OUT)/bad \
+		checks/xstate.sh $(CHECKS_OUT)/bad/result_fifo.v > /dev/null; then \
+		echo "check-xstate-bad: the bad case passed"; exit 1; fi
+	$(call expect_failures,xstate,$(CHECKS_OUT)/bad/xstate.log,$(CHECKS_CASES)/xstate_expected.txt)
+
+# Scan chains of a netlist and a shift through all of them
+check-scan-shift:
+	@$(RUN_CHECK) scan_shift $(CHECKS_OUT)/scan_shift.log checks/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_OUT)/scan_shift
+
+check-scan-shift-bad:
+	@if $(RUN_CHECK) scan_shift $(CHECKS_OUT)/bad/scan_shift.log checks/scan_shift.sh \
+		$(CHECKS_CASES)/scan_broken.v $(CHECKS_OUT)/bad/scan_shift > /dev/null; then \
+		echo "check-scan-shift-bad: the bad case passed"; exit 1; fi
+	$(call expect_failures,scan-shift,$(CHECKS_OUT)/bad/scan_shift.log,$(CHECKS_CASES)/scan_shift_expected.txt)
