@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: test model-test cases-check bench mutants coverage ci-early
 
-test: model-test cases-check bench mutants
+test: model-test cases-check bench mutants coverage
 
 model-test:
 	python3 -m unittest discover -s model
