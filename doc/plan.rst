@@ -807,29 +807,39 @@ Outline
 
 Utilization is (standard cells + macros) / core area, as placed. The
 requirements, section Floorplan, set it to 52% at an aspect ratio of 1.6:1 with
-the long edges north and south.
+the long edges north and south. We derive the outline from the measured
+placement at ``QUEUE_DEPTH`` 3 (run place-d3), and it stays fixed from here on
+because the four engines tile under the array.
 
-.. list-table:: Outline estimate
+.. list-table:: Outline
    :header-rows: 1
    :widths: 60 40
 
    * - item
-     - area
-   * - scan flops, about 5,100 at 63.5 um2 (``sg13g2_sdfrbpq_1``)
-     - 0.32 mm2
-   * - other cells, about 20,000
-     - 0.18 mm2
-   * - standard cells (estimate)
-     - 0.50 mm2
+     - value
+   * - standard cells as placed
+     - 623,934 um2
    * - eight macros, 702.83 x 136.97 um each
-     - 0.770 mm2 (770,133 um2)
-   * - core at 52%, (0.50 + 0.770) / 0.52
-     - 2.44 mm2
-   * - core at 1.6:1
-     - about 1,980 x 1,235 um
+     - 770,133 um2
+   * - cells and macros
+     - 1,394,067 um2
+   * - core at 52%, 1,394,067 / 0.52
+     - 2.681 mm2
+   * - core with the die (core plus 10.08 um on every side) at 1.6:1
+     - 2,077 x 1,291 um
+   * - core on the site grid, 4,327 sites of 0.48 um by 341 rows of 3.78 um
+     - 2,076.96 x 1,288.98 um
+   * - die
+     - 2,097.12 x 1,309.14 um
 
-The outline is recomputed from the measured placed area at RTL freeze and then
-fixed, because the four engines tile under the array.
+The plan first assumed 0.50 mm2 of standard cells and a core of about 1,980 x
+1,235 um, and the design placed at 0.62 mm2.
+
+Note that the floorplan tool starts the rows on a multiple of the row height
+from the die origin. The first row therefore sits at y = 11.34 um instead of
+10.08 um, only 340 rows fit, and the core as laid out is 2,076.96 x 1,285.20 um
+(2.669 mm2). Run place-outline measured 52.2% on that core. All coordinates
+below are die coordinates.
 
 Macros and channels
 -------------------
@@ -839,9 +849,11 @@ MX only. Every signal pin of the macro is on Metal2 along one long edge, with th
 data pins spread over the whole 703 um at about 21 um per bit and the address,
 enable and clock pins near the middle. Each pair of macros faces one bank
 channel with its pin edges, and the channel holds both banks' pipelines. Macro
-RAM k is bank k.
+RAM k is bank k. RAM0 and RAM4 stand against the north core edge, RAM3 and
+RAM7 against the south edge, and the other four one channel width from them, so
+the core height left over forms a single band across the middle.
 
-.. list-table:: Macro placement (y of the lower edge, before snapping to rows)
+.. list-table:: Macro placement (y of the lower edge, as placed)
    :header-rows: 1
    :widths: 20 14 16 50
 
@@ -851,88 +863,117 @@ RAM k is bank k.
      - faces
    * - RAM0, RAM4
      - R0
-     - 883.5
+     - 1,156.68
      - upper channel (banks 0, 1 and 4, 5), pins down
    * - RAM1, RAM5
      - MX
-     - 622.5
+     - 892.08
      - upper channel, pins up
    * - RAM2, RAM6
      - R0
-     - 475.5
+     - 275.94
      - lower channel (banks 2, 3 and 6, 7), pins down
    * - RAM3, RAM7
      - MX
-     - 214.6
+     - 11.34
      - lower channel, pins up
 
-The west column spans x = 0 to 702.8 and the east column x = 1,277.2 to 1,980.
-RAM1 and RAM2 (and RAM5 and RAM6) stand back to back 10 um apart. The columns
-leave 215 um free above and below, which is placement area for spine logic
-that spreads out.
+The west column spans x = 10.08 to 712.91 and the east column x = 1,383.84 to
+2,086.67. Every macro has a 10 um halo, which is a placement blockage with the
+rows cut below it. The macros sit on row boundaries, and the inner ones are
+rounded away from their channel, so each channel measures 127.63 um from pin
+edge to pin edge against the 125 um set.
 
-Each channel is 124 um from pin edge to pin edge. Inside a 5 um halo on each
-side that leaves 30 rows (113.4 um) over the 703 um length. We size it from the
-cell estimate in section Function. The bank pipelines and early counts are
-6,000 of 21,000 cells, about 29% of the 0.50 mm2, or 35,700 um2 per channel.
-The SRAM pin delay cells add up to 3,400 um2 per channel (two macros of 52
-driven pins, two cells each). That is about 39,100 um2 on 79,700 um2 of rows,
-49% local density, within the 50% we allow so that the channel still routes.
-The bank queues sit in the spine at the channel's mouth.
+We size the channel from the trial synthesis. A bank has about 17,200 um2 of
+cells, 2,900 um2 more once its flops are scan flops, and up to 1,700 um2 of
+delay cells on its 52 driven SRAM pins. The two banks of a channel thus need
+about 43,600 um2, which at 50% density over the 703 um macro edge asks for
+124 um between the facing pin edges, and we set 125 um. In place-outline every
+bank took 19,900 to 20,100 um2. Inside the halos the channel keeps 28 rows
+(105.84 um), which the same 43,600 um2 would fill to about 59%. The bank queues
+sit in the spine at the channel's mouth.
+
+Between RAM1 and RAM2 (and RAM5 and RAM6) the taller core leaves a band from
+y = 412.91 to 892.08 um, which is 479 um high and holds 121 rows between the
+halos. The band runs across the full core width. It is placement area for the
+spine logic that spreads out, and the scan pins sit on its west edge.
 
 Spine
 -----
 
-The spine between the columns is 1,980 - 2 x 702.83 = 574 um wide and carries
-the data flow from north to south. ``link_rx`` and ``rate_conv`` sit at the
-north pins, ``config``, ``bin_mapper`` and the bank queues between the two
-channel mouths, ``scan_unit`` below them, and ``result_fifo``, the clk_rd
-domain and ``thru_pipe`` at the south pins. The through-bus wires run straight down the
-spine, so no signal has to cross an SRAM, which blocks Metal1 to Metal4.
+The spine between the columns is 2,076.96 - 2 x 702.83 = 671.3 um wide. As
+placed it is 670.93 um, because the east column is rounded to the site grid,
+and 650.93 um between the halos. It carries the data flow from north to south.
+``link_rx`` and ``rate_conv`` sit at the north pins, ``config``,
+``bin_mapper`` and the bank queues between the two channel mouths,
+``scan_unit`` below them, and ``result_fifo``, the clk_rd domain and
+``thru_pipe`` at the south pins. The through-bus wires run straight down the
+east half of the spine, so no signal has to cross an SRAM, which blocks Metal1
+to Metal4.
 
 ::
 
-                 north: clocks, resets | tdc_* | thru_in_*
-   +---------------------------------------------------------------+
-   |                      |  link_rx rate_conv   |                 |
-   | RAM0 R0, pins down   |  config bin_mapper   | RAM4 R0         |
-   |  channel banks 0, 1  |  queues 0,1 | 4,5    |  channel 4, 5   |
-   | RAM1 MX, pins up     |                      | RAM5 MX         |
-   | RAM2 R0, pins down   |  scan_unit           | RAM6 R0         |
-   |  channel banks 2, 3  |  queues 2,3 | 6,7    |  channel 6, 7   |
-   | RAM3 MX, pins up     |  result_fifo         | RAM7 MX         |
-   |                      |  clk_rd, thru_pipe   |                 |
-   +---------------------------------------------------------------+
-     west: scan_*     south: thru_out_* res_* clk_rd rst_rd_n
+          north: clocks, resets, tdc_*  |  thru_in_*
+   +-------------------------------------------------------------------+
+   | RAM0 R0, pins down   |  link_rx  rate_conv    | RAM4 R0           |
+   |  channel banks 0, 1  |  queues 0,1 | 4,5      |  channel 4, 5     |
+   | RAM1 MX, pins up     |                        | RAM5 MX           |
+   |                                                                   |
+   |       middle band      config  bin_mapper                         |
+   |                        scan_unit                                  |
+   |                                                                   |
+   | RAM2 R0, pins down   |                        | RAM6 R0           |
+   |  channel banks 2, 3  |  queues 2,3 | 6,7      |  channel 6, 7     |
+   | RAM3 MX, pins up     |  result_fifo, clk_rd,  | RAM7 MX           |
+   |                      |  thru_pipe             |                   |
+   +-------------------------------------------------------------------+
+     west: scan_* on the band     south: res_*, clk_rd, rst_rd_n  |  thru_out_*
 
 Pins
 ----
+
+Each group of pins is kept together in the order listed, and buses are ordered
+from bit 0 up. The spine between the halos is split at its middle
+(x = 1,048.38 um) into a west half for the clocks, the TDC link and the result
+stream and an east half for the through-bus.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 50 10 30
 
    * - side
-     - ports
+     - ports, in order
      - pins
      - placement
    * - north
-     - ``clk_core``, ``clk_tdc``, ``rst_core_n``, ``rst_tdc_n``, ``tdc_*``,
-       ``thru_in_*``
-     - 285
-     - over the spine, clocks at the centre, ``thru_in_*`` at the east end
+     - ``clk_core``, ``clk_tdc``, ``rst_core_n``, ``rst_tdc_n``, then
+       ``tdc_valid``, ``tdc_type``, ``tdc_pixel`` and ``tdc_code`` lane by
+       lane from lane 0
+     - 156
+     - west half of the spine
+   * - north
+     - ``thru_in_data``, ``thru_in_valid``
+     - 129
+     - east half of the spine
    * - south
-     - ``thru_out_*``, ``res_*``, ``res_ready``, ``clk_rd``, ``rst_rd_n``
-     - 201
-     - over the spine, ``thru_out_*`` under ``thru_in_*``
+     - ``rst_rd_n``, ``clk_rd``, ``res_ready``, ``res_valid``, ``res_level``,
+       ``res_data``
+     - 72
+     - west half of the spine
+   * - south
+     - ``thru_out_data``, ``thru_out_valid``
+     - 129
+     - east half of the spine, under ``thru_in_*``
    * - west
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 17
-     - in the free strip above RAM0
+     - on the middle band
 
-North and south pins are on Metal2 at four tracks (1.68 um), so the 285 north
-pins take 479 um of the spine's 574 um. West pins are on Metal3. Signals use
-Metal1 to Metal5, and TopMetal2 belongs to the chip.
+North and south pins are on Metal2 at least two tracks (0.96 um) apart, so
+the 156 pins of the west half take about 150 um of its 325 um and the
+through-bus about 124 um. West pins are on Metal3. Signals are routed on
+Metal2 to Metal5, the supply grid goes up to TopMetal1, and TopMetal2 belongs
+to the chip.
 
 
 Clock trees
@@ -983,16 +1024,16 @@ Power grid
      - standard-cell supply, via stacks to TopMetal1 at every crossing
    * - Metal5
      - horizontal
-     - 2.0 um, VDD and VSS each every 30.24 um (8 rows)
+     - 1.8 um, VDD and VSS each every 37.8 um (10 rows)
      - crosses every macro's Metal4 supply stripes, joins TopMetal1
    * - TopMetal1
      - vertical
-     - 4.0 um, VDD and VSS each every 75.6 um
+     - 2.2 um, VDD and VSS each every 75.6 um
      - the block's supply pins, fed by the chip's TopMetal2
 
 The macro's supply pins are vertical Metal4 stripes over its whole width. VDD
 covers the 47 um next to the pin edge and VDDARRAY the other 84 um, and VSS the
-full height. The 30.24 um strap pitch puts at least one VDD strap over the VDD
+full height. The 37.8 um strap pitch puts at least one VDD strap over the VDD
 zone and two over the VDDARRAY zone of every macro in either orientation.
 VDDARRAY connects to VDD. No net of the block uses TopMetal2.
 
@@ -1003,8 +1044,8 @@ write from the macro's typical Liberty, at 144 MHz), and the standard cells
 about 15 mW, which is a rough figure until the power report exists. A Metal1 rail between two
 TopMetal1 straps (75.6 um, 23 ohm) carries about 20 uA in the busiest channel
 and drops below 0.1 mV. A Metal5 strap segment over an active macro carries
-about 0.2 mA over 3.9 ohm and drops about 0.1 mV. The drop therefore sits in the
-via stacks and in the chip's feed spacing, and sign-off measures it.
+about 0.25 mA over 4.3 ohm and drops about 0.1 mV. The drop therefore sits in
+the via stacks and in the chip's feed spacing, and sign-off measures it.
 
 
 Sizes and margins
@@ -1133,8 +1174,9 @@ sits at the south end.
 Hold-fix budget
 ---------------
 
-Hold-fix cells may take at most 8% of the standard-cell area, 0.08 x 0.50 mm2 =
-40,000 um2, because the outline is fixed.
+Hold-fix cells may take at most 8% of the standard-cell area, because the
+outline is fixed. At the 624,000 um2 of standard cells measured as placed
+(place-d3 and place-outline), that is about 50,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -1161,7 +1203,7 @@ Hold-fix cells may take at most 8% of the standard-cell area, 0.08 x 0.50 mm2 =
      - 2,000 um2
    * - other
      - reserve
-     - 19,400 um2
+     - 29,400 um2
 
 The 416 driven pins per block are ``A_ADDR[7:0]``, ``A_REN``, ``A_MEN``,
 ``B_ADDR[7:0]``, ``B_WEN``, ``B_MEN`` and ``B_DIN[31:0]`` of each macro. A delay
@@ -1172,13 +1214,15 @@ Scan chains
 -----------
 
 Every flop is on one of eight chains, the through-bus and synchroniser flops
-included. With about 5,100 flops a chain holds about 640 (5,100 / 8 = 637.5),
-and chains are balanced within 5%. A full load takes about 640 x 40 ns =
-25.6 us. Chains are stitched by placement and keep each domain's flops
-together. Where a chain passes from one domain to another it goes through a
-lockup latch (``sg13g2_dllrq_1``) clocked by the launching domain, which gives
-the hop half a shift cycle of hold margin. A synchroniser's first stage is
-always followed on the chain by its own second stage, and no chain ends on a
-first stage. ``scan_out`` is tied to 0 in the RTL and the chains are stitched in
-the flow. In shift, ``scan_in`` and ``scan_out`` are timed with 10 ns of input
-and output delay against ``scan_clk``.
+included, and chains are balanced within 5%. The stitched placement has 5,486
+flops in chains of 685 and 686, so a full load takes 686 x 40 ns = 27.4 us.
+Chains are stitched by placement and keep each domain's flops together. Where a
+chain passes from one domain to another it goes through a lockup latch
+(``sg13g2_dllrq_1``) clocked by the launching domain, which gives the hop half a
+shift cycle of hold margin. Six chains hold only clk_core flops, one also passes
+through the clk_rd flops and one through the clk_tdc flops, so the placement
+has four lockup latches. A synchroniser's first stage is always followed on the
+chain by its own second stage, and no chain ends on a first stage. ``scan_out``
+is tied to 0 in the RTL and the chains are stitched in the flow. In shift,
+``scan_in`` and ``scan_out`` are timed with 10 ns of input and output delay
+against ``scan_clk``.
