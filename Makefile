@@ -1,7 +1,7 @@
 # hist_engine
 
 # Physical flow, in a make of its own so that its settings stay out of the other targets
-FLOW_TARGETS = synth floorplan scan pdn global-place place image \
+FLOW_TARGETS = synth floorplan scan pdn global-place stitch place image cts route finish \
 	check-floorplan check-floorplan-bad check-flow ci-flow
 
 .PHONY: $(FLOW_TARGETS)
@@ -37,5 +37,14 @@ ci-early: global-place
 
 # Own checks of what the sign-off command does not measure
 include checks/checks.mk
+
+# Whole sign-off from a clean checkout: the flow to GDS, the command in every
+# mode and corner, then the own checks. Both run even when the other fails.
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 .DEFAULT_GOAL := test
