@@ -17,6 +17,10 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the kit's main rules, as a release of this size runs them
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"
