@@ -8,11 +8,13 @@ related_clocks = [["clk_core", "clk_tdc"]]
 
 [vars]
 odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+synth = "build/flow/1_synth.v"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$synth"
 odb = "$odb"
-gds = "build/flow/final.gds"
+gds = "$gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -68,3 +70,19 @@ reason = "each raw reset enters only its own domain's two-flop reset synchronise
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) at scan hops between clock domains"
+
+# scan ports in functional mode: scan_en is 0, so these paths are idle, and the
+# budget keeps them bounded against clk_core like any other port
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
