@@ -55,6 +55,10 @@ export MACRO_HALO = 10.0
 # 700 um macro edge gives 123 um between the facing pin edges.
 export BANK_CHANNEL = 125.0
 
+# The middle band between the inner SRAMs of each column takes no cells,
+# except a strip this wide along the west edge for the scan port buffers.
+export SCAN_PORT_STRIP = 20.0
+
 # Pins: share of the spine, from the west, for the clocks, resets, TDC link
 # and result stream; the through-bus takes the east part.
 export PIN_THRU_SPLIT = 0.5
@@ -82,6 +86,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 
+# The SRAM clock pins lead their bank's flops by this much at slow, inside
+# the 0.5 ns skew limit, and clk_tdc's mean arrival is held this close to
+# clk_core's.
+export SRAM_CLOCK_LEAD = 0.2
+export CLOCK_SKEW_LIMIT = 0.5
+export CLOCK_MATCH = 0.1
+
 # Timing repair
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
@@ -90,5 +101,18 @@ export HOLD_SLACK_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAX_SUPPLY_LAYER = TopMetal1
+
+# Global routing capacity taken off each layer. Metal2 and Metal3 are kept
+# free for pin access, which roughly halves detailed routing time. The bank
+# channels' buses leave through the channel mouths on Metal3 and Metal5,
+# which overflowed there at 0.5 and 0.15.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1
+
+# Antenna diodes, and rounds of repair after detailed routing
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_ROUNDS = 3
+
+# Plain fill only: decap cells break Metal1 spacing next to some cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export NUM_CORES ?= 8

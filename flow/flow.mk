@@ -31,7 +31,9 @@ define run_stage
 	@grep "^stage .*done in" $(LOGS)/$(3).log
 endef
 
-.PHONY: synth floorplan scan pdn global-place place image check-floorplan \
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan scan pdn global-place stitch place image cts route finish check-floorplan \
 	check-floorplan-bad check-flow ci-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -39,8 +41,12 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 global-place: $(BUILD)/4_gpl.odb
+stitch: $(BUILD)/4_stitch.odb
 place: $(BUILD)/4_place.odb
 image: $(REPORTS)/placement.png
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/final.gds $(REPORTS)/routed.png
 
 # Synthesis
 SYNTH_SETTINGS = PLATFORM DESIGN_NAME SYNTH_HDL_FRONTEND LIB_FILES ADDITIONAL_LEFS \
@@ -66,7 +72,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Floorplan
-FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO BANK_CHANNEL \
+FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO BANK_CHANNEL SCAN_PORT_STRIP \
 	PIN_THRU_SPLIT PIN_MIN_DISTANCE TIE_SEPARATION IO_PLACER_H IO_PLACER_V
 
 $(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
@@ -102,15 +108,93 @@ $(BUILD)/gpl.key: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/4_gpl.odb: $(BUILD)/gpl.key
 	$(call run_stage,global_place.tcl,$(BUILD)/3_pdn.odb,4_gpl)
 
-# Repair, detailed placement, timing repair and reports
-PLACE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+# Scan chains by global placement
+$(BUILD)/stitch.key: $(BUILD)/4_gpl.odb FORCE
+	@$(STAMP) $@ "$(call settings,SCAN_CHAINS)" $< \
+		flow/scripts/stitch.tcl flow/hist_engine.func.sdc $(COMMON)
 
-$(BUILD)/place.key: $(BUILD)/4_gpl.odb FORCE
+$(BUILD)/4_stitch.odb: $(BUILD)/stitch.key
+	$(call run_stage,stitch.tcl,$(BUILD)/4_gpl.odb,4_stitch)
+
+# Repair, detailed placement, timing repair and reports
+PLACE_SETTINGS = SETUP_SLACK_MARGIN
+
+$(BUILD)/place.key: $(BUILD)/4_stitch.odb FORCE
 	@$(STAMP) $@ "$(call settings,$(PLACE_SETTINGS))" $< \
 		flow/scripts/place.tcl flow/hist_engine.func.sdc $(COMMON)
 
 $(BUILD)/4_place.odb: $(BUILD)/place.key
-	$(call run_stage,place.tcl,$(BUILD)/4_gpl.odb,4_place)
+	$(call run_stage,place.tcl,$(BUILD)/4_stitch.odb,4_place)
+
+# Clock trees, SRAM clock lead, clk_tdc root delay, setup and hold repair
+CTS_SETTINGS = CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+	SRAM_CLOCK_LEAD CLOCK_SKEW_LIMIT CLOCK_MATCH SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+$(BUILD)/cts.key: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ "$(call settings,$(CTS_SETTINGS))" $< \
+		flow/scripts/cts.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.key
+	$(call run_stage,cts.tcl,$(BUILD)/4_place.odb,5_cts)
+
+# Global routing and antenna repair on its routes
+GRT_SETTINGS = DIODE_CELL GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+$(BUILD)/grt.key: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ "$(call settings,$(GRT_SETTINGS))" $< \
+		flow/scripts/global_route.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/6_grt.odb: $(BUILD)/grt.key
+	$(call run_stage,global_route.tcl,$(BUILD)/5_cts.odb,6_grt)
+
+# Detailed routing
+$(BUILD)/route.key: $(BUILD)/6_grt.odb FORCE
+	@$(STAMP) $@ "$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" $< \
+		flow/scripts/detail_route.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/6_route.odb: $(BUILD)/route.key
+	$(call run_stage,detail_route.tcl,$(BUILD)/6_grt.odb,6_route)
+
+# Antenna repair, fill, final database, DEF and netlist, routed reports
+FINISH_SETTINGS = DIODE_CELL ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(BUILD)/finish.key: $(BUILD)/6_route.odb FORCE
+	@$(STAMP) $@ "$(call settings,$(FINISH_SETTINGS))" $< \
+		flow/scripts/finish.tcl flow/hist_engine.func.sdc $(COMMON)
+
+$(BUILD)/final.odb: $(BUILD)/finish.key
+	$(call run_stage,finish.tcl,$(BUILD)/6_route.odb,final)
+
+# GDS
+# The layer file's LEF paths count from the DEF's real folder, so it is
+# written there and the DEF is named by its real path; otherwise the stream
+# loses the signal vias with only a warning. The design is the only top cell.
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/scripts/check_gds.py
+	@mkdir -p $(LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+		--output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(realpath $(BUILD))/final.def -rd in_files="$(GDS_FILES) $(SRAM_GDS)" \
+		-rd seal_file="" -rd out_file=$(BUILD)/final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/final_gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/final_gds.log; exit 1; }
+	klayout -b -zz -rd gds=$(BUILD)/final.tmp.gds -rd top=$(DESIGN_NAME) -rd macro=$(SRAM_NAME) \
+		-rd macros=8 -rd tech_lef=$(TECH_LEF) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd vias=$$(awk '$$1 == "vias" {print $$2}' $(REPORTS)/route_wires.txt) \
+		-r flow/scripts/check_gds.py > $(LOGS)/check_gds.log 2>&1; \
+		status=$$?; grep "^check" $(LOGS)/check_gds.log; exit $$status
+	mv $(BUILD)/final.tmp.gds $@
+
+# Routed picture
+$(REPORTS)/routed.png: $(BUILD)/final.odb flow/scripts/route_image.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	FLOW_IN=$(BUILD)/final.odb FLOW_OUT=$(CURDIR)/$@ $(GUI_RUN) $(OPENROAD) \
+		flow/scripts/route_image.tcl > $(LOGS)/route_image.log 2>&1 || { tail -5 $(LOGS)/route_image.log; exit 1; }
+	@test -s $@
 
 # Placement picture
 $(BUILD)/image.key: $(BUILD)/4_place.odb FORCE

@@ -59,3 +59,13 @@ in brackets. Placement runs use ideal clocks.
      - not routed
      - 624,047 (52.2%)
      - :doc:`queue-depth`
+   * - route-1
+     - 2026-12-23
+     - GDS, whole sign-off
+     - -1.616 (clk_core)
+     - -17.18
+     - -1.160 (shift, slow)
+     - 0
+     - 0
+     - 675,583 (54.2%)
+     - :doc:`route-1`

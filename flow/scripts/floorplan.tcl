@@ -129,6 +129,15 @@ foreach inst $macros {
 }
 puts [format "spine %.2f to %.2f, west band %.2f to %.2f" $west_edge $east_edge $band_bottom $band_top]
 
+# Middle bands
+# The rows between the two inner SRAMs of a column can be reached only round
+# the SRAMs' spine ends. Logic placed there drew bank nets and clock branches
+# across the macros, so the bands get a placement blockage, apart from a strip
+# along the west edge for the scan port buffers.
+set strip $::env(SCAN_PORT_STRIP)
+odb::dbBlockage_create $block [um [expr {$core_lx + $strip}]] [um $band_bottom] [um $west_edge] [um $band_top]
+odb::dbBlockage_create $block [um $east_edge] [um $band_bottom] [um $core_ux] [um $band_top]
+
 # Pins
 # Pin groups follow the data flow: the TDC link enters on the north side lane
 # by lane, the through-bus runs straight down the east part of the spine, and

@@ -89,7 +89,20 @@ proc share_ties {master_name port_name max_loads max_macro_loads} {
             incr sum_x $x
             incr sum_y $y
         }
-        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        # At the load nearest the group's centre, which is never in a keep-out
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set best ""
+        foreach load $group {
+            lassign $load band along x y iterm
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set tie_x $x
+                set tie_y $y
+            }
+        }
+        $tie setLocation $tie_x $tie_y
         $tie setPlacementStatus PLACED
         incr count
     }

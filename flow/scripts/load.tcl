@@ -30,14 +30,14 @@ proc read_lefs {} {
 }
 
 # Read the SDC with every object query made strict: a pattern that matches
-# nothing stops the stage, as it would fail sign-off.
+# nothing stops the stage, as it would fail sign-off, unless it says -quiet.
 proc read_constraints {sdc} {
     set queries {get_cells get_pins get_ports get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::loose_$query
         proc ::$query {args} [string map [list QUERY $query] {
             set found [uplevel 1 [list ::loose_QUERY {*}$args]]
-            if {[llength $found] == 0} {
+            if {[llength $found] == 0 && "-quiet" ni $args} {
                 error "QUERY $args matches nothing"
             }
             return $found
@@ -83,4 +83,243 @@ proc block_instances {} {
         }
     }
     return $found
+}
+
+# Clock arrival in ns at each register and macro clock pin, on its active
+# edge: {clock {corner {pin_name ns}}}. Clock gates are no sinks.
+proc clock_sink_arrivals {} {
+    sta::worst_slack_cmd max
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        lappend pins [list $vertex [::clock_arrival::active_edge $vertex] [sta::get_full_name $pin]]
+    }
+    foreach inst [block_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            lappend pins [list [lindex [$pin vertices] 0] rise [sta::get_full_name $pin]]
+        }
+    }
+    set found {}
+    foreach entry $pins {
+        lassign $entry vertex edge name
+        if {$edge eq ""} continue
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+            dict for {corner time} $corners {
+                dict set found $clock $corner $name [sta::time_sta_ui $time]
+            }
+        }
+    }
+    return $found
+}
+
+# Insertion (latest sink), mean and skew of every clock at every corner
+proc report_clock_trees {file} {
+    set arrivals [clock_sink_arrivals]
+    set out [open $file w]
+    puts $out [format "%-10s %-6s %6s %9s %9s %9s %9s" clock corner sinks first_ns mean_ns insertion_ns skew_ns]
+    dict for {clock corners} $arrivals {
+        dict for {corner pins} $corners {
+            set times [dict values $pins]
+            set first [tcl::mathfunc::min {*}$times]
+            set last [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set line [format "%-10s %-6s %6d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $times] \
+                          $first $mean $last [expr {$last - $first}]]
+            puts $out $line
+            puts "clock $line"
+        }
+    }
+    close $out
+}
+
+# WNS, TNS and failing endpoints of one path group at one corner
+proc group_slack {group scene side} {
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_group [list $group] -scenes $scene -path_delay $side \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr count
+        }
+    }
+    return [list $worst $total $count]
+}
+
+# Hold buffers by the endpoint that they delay. Antenna diodes on the way
+# are passed over, and an SRAM pin wins over any other load.
+proc hold_buffer_source {inst} {
+    set found {}
+    set nets [list [[$inst findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set name [$load getName]
+            set master [[$load getMaster] getName]
+            if {[string match sg13g2_antenna* $master]} continue
+            if {[regexp {^hold\d+$} [lindex [split $name /] end]]} {
+                lappend nets [[$load findITerm X] getNet]
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {[[$load getMaster] isBlock]} {
+                lappend found "SRAM pins"
+            } elseif {[string match {*/stage1$*} $name] || [string match converter/hold_word* $name]} {
+                lappend found "crossings"
+            } elseif {[string match thru/* $name]} {
+                lappend found "through-bus"
+            } elseif {$pin eq "SCD" || [string match scan_lockup_* $name]} {
+                lappend found "scan shift"
+            } else {
+                lappend found "other"
+            }
+        }
+    }
+    foreach source {"SRAM pins" "crossings" "through-bus" "scan shift"} {
+        if {$source in $found} { return $source }
+    }
+    return "other"
+}
+
+# Timing reports of a stage, with scan_en held at 0 as in the functional SDC
+proc report_stage {stage} {
+    set reports $::env(FLOW_REPORTS)
+    file mkdir $reports
+    set_case_analysis 0 [get_ports scan_en]
+    set scenes {slow fast}
+
+    # Worst path of every clock and path group
+    foreach scene $scenes {
+        foreach side {max min} {
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
+            report_checks -path_delay $side -scenes $scene -group_path_count 1 \
+                -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
+                > $reports/${stage}_${check}_$scene.rpt
+        }
+    }
+
+    # WNS and TNS by path group and corner
+    set summary [open $reports/${stage}_slack.txt w]
+    puts $summary [format "%-14s %-6s %-6s %10s %10s %10s" group corner check wns_ns tns_ns failing]
+    foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} continue
+        foreach scene $scenes {
+            foreach side {max min} {
+                lassign [group_slack $group $scene $side] worst total count
+                if {$worst eq ""} continue
+                set check [expr {$side eq "max" ? "setup" : "hold"}]
+                set line [format "%-14s %-6s %-6s %10.3f %10.3f %10d" $group $scene $check $worst $total $count]
+                puts $summary $line
+                puts "slack $line"
+            }
+        }
+    }
+    close $summary
+
+    report_clock_trees $reports/${stage}_clocks.txt
+
+    # Hold buffers, their area and what they delay
+    set cell_area 0.0
+    set counts {}
+    set areas {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isCore]} continue
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+        set cell_area [expr {$cell_area + $area}]
+        if {![regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} continue
+        set source [hold_buffer_source $inst]
+        dict incr counts $source
+        if {![dict exists $areas $source]} { dict set areas $source 0.0 }
+        dict set areas $source [expr {[dict get $areas $source] + $area}]
+    }
+    set out [open $reports/${stage}_hold_buffers.txt w]
+    puts $out [format "%-14s %8s %10s" source cells area_um2]
+    set total_count 0
+    set total_area 0.0
+    foreach source [lsort [dict keys $counts]] {
+        puts $out [format "%-14s %8d %10.0f" $source [dict get $counts $source] [dict get $areas $source]]
+        incr total_count [dict get $counts $source]
+        set total_area [expr {$total_area + [dict get $areas $source]}]
+    }
+    puts $out [format "%-14s %8d %10.0f" total $total_count $total_area]
+    puts $out [format "\nstandard-cell area %.0f um2, hold buffers %.2f%% of it" $cell_area \
+                   [expr {100.0 * $total_area / $cell_area}]]
+    close $out
+    puts [format "hold buffers: %d cells, %.0f um2, %.2f%% of standard-cell area" \
+              $total_count $total_area [expr {100.0 * $total_area / $cell_area}]]
+
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.txt
+    report_design_area > $reports/${stage}_area.txt
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Violations in a detailed router's report
+proc route_violations {file} {
+    set count 0
+    if {[file exists $file]} {
+        set in [open $file]
+        foreach line [split [read $in] \n] {
+            if {[string match "violation type:*" [string trim $line]]} { incr count }
+        }
+        close $in
+    }
+    return $count
+}
+
+# Signal wire length in um by layer, and vias, from the routed wires
+proc wire_summary {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set lengths {}
+    set vias 0
+    set decoder [odb::dbWireDecoder]
+    set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    set via_codes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set last ""
+        while {1} {
+            set code [$decoder next]
+            if {$code == $odb::dbWireDecoder_END_DECODE} break
+            if {$code in $starts} {
+                set last ""
+            } elseif {$code in $via_codes} {
+                incr vias
+            } elseif {$code in $points} {
+                lassign [$decoder getPoint] x y
+                if {$last ne ""} {
+                    set layer [[$decoder getLayer] getName]
+                    lassign $last last_x last_y
+                    dict incr lengths $layer [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                }
+                set last [list $x $y]
+            }
+        }
+    }
+    set out [open $file w]
+    set total 0.0
+    foreach layer [lsort [dict keys $lengths]] {
+        set um [expr {[dict get $lengths $layer] / double($dbu)}]
+        set total [expr {$total + $um}]
+        puts $out [format "%-10s %12.0f um" $layer $um]
+    }
+    puts $out [format "%-10s %12.0f um" total $total]
+    puts $out [format "%-10s %12d" vias $vias]
+    close $out
+    puts [format "wire length %.0f um, %d vias" $total $vias]
 }

@@ -1,4 +1,4 @@
-# Electrical repair, detailed placement, timing repair at both corners, reports
+# Electrical repair, detailed placement, setup repair at both corners, reports
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 stage_start place
@@ -14,9 +14,8 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
-# Setup, then hold with a small margin
+# Setup only: hold is repaired once the clock trees are built
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,62 @@
+# Antenna repair, fill, final database, netlist and DEF, reports on extracted parasitics
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+stage_start finish
+
+set ::clock_tree_built 1
+load_stage $::env(FLOW_IN)
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_REPORTS)
+
+# Antenna repair
+# Each round puts diodes on the nets that still break the rule and routes
+# them again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/finish_drc.rpt -verbose 1]
+set antenna_nets [check_antennas -report_file $reports/antenna_route.rpt]
+set round 0
+while {$antenna_nets > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+    incr round
+    set antenna_nets [check_antennas -report_file $reports/antenna_round_$round.rpt]
+}
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+set violations [route_violations [expr {$round ? "$reports/finish_drc.rpt" : "$reports/route_drc.rpt"}]]
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Final views
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+set final $::env(FLOW_OUT)
+save_stage $final
+write_def [file rootname $final].def
+write_verilog [file rootname $final].v
+
+# Reports on extracted parasitics
+# One extraction serves both corners, so the fast corner's hold is read with
+# nominal wires rather than minimum ones.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file rootname $final].spef
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $final].spef
+}
+report_stage route
+wire_summary $reports/route_wires.txt
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+set out [open $reports/route_summary.txt w]
+puts $out "router violations $violations"
+puts $out "antenna rounds $round"
+puts $out "nets breaking the antenna rule $antenna_nets"
+close $out
+puts "finish: $violations router violations, $antenna_nets antenna nets after $round rounds"
+stage_end
