@@ -42,6 +42,8 @@ export REMOVE_ABC_BUFFERS = 1
 # 2.681 mm2. With the die (core plus two 10.08 um margins) at 1.6:1 the core
 # is 2,077 x 1,291 um, which on the site grid is 4,327 sites of 0.48 um by
 # 341 rows of 3.78 um: 2,076.96 x 1,288.98 um, die 2,097.12 x 1,309.14 um.
+# The floorplan moves the core's lower edge up to the row grid (11.34 um), so
+# 340 rows are laid out: the core as built is 2,076.96 x 1,285.20 um.
 export CORE_WIDTH = 2076.96
 export CORE_HEIGHT = 1288.98
 export CORE_MARGIN = 10.08
