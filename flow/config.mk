@@ -107,8 +107,9 @@ export MAX_SUPPLY_LAYER = TopMetal1
 # Global routing capacity taken off each layer. Metal2 and Metal3 are kept
 # free for pin access, which roughly halves detailed routing time. The bank
 # channels' buses leave through the channel mouths on Metal3 and Metal5,
-# which overflowed there at 0.5 and 0.15.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1
+# which overflowed there at 0.5 and 0.15, and at 0.1 on Metal5 one gcell on
+# an SRAM corner was still one track short.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05
 
 # Antenna diodes, and rounds of repair after detailed routing
 export DIODE_CELL = sg13g2_antennanp

@@ -113,17 +113,3 @@ set_false_path -hold -from [get_ports rst_tdc_n] -to [get_cells tdc_reset/stage1
 set_max_delay -ignore_clock_latency 6.9 -from [get_ports rst_rd_n] -to [get_cells rd_reset/stage1*]
 set_false_path -hold -from [get_ports rst_rd_n] -to [get_cells rd_reset/stage1*]
 
-# Scan lockup latches between clk_core and clk_rd
-# The scan inputs are not selected in functional mode, but the timer still
-# checks them. A chain passes between the two asynchronous clocks only through
-# a lockup latch, and that hop is bounded like the crossings above. The
-# latches exist once the chains are stitched, after global placement.
-set lockups [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockups]} {
-    # Hop from clk_core to clk_rd
-    set_max_delay -ignore_clock_latency 6.9 -from [get_clocks clk_core] -through $lockups -to [get_clocks clk_rd]
-    set_false_path -hold -from [get_clocks clk_core] -through $lockups -to [get_clocks clk_rd]
-    # Hop from clk_rd to clk_core
-    set_max_delay -ignore_clock_latency 6.9 -from [get_clocks clk_rd] -through $lockups -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks clk_rd] -through $lockups -to [get_clocks clk_core]
-}

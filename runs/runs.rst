@@ -69,3 +69,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 675,583 (54.2%)
      - :doc:`route-1`
+   * - route-2
+     - 2026-12-23
+     - GDS, whole sign-off
+     - -1.019 (clk_core)
+     - -5.08
+     - -1.125 (shift, slow)
+     - 0
+     - 0
+     - 670,658 (54.0%)
+     - :doc:`route-2`

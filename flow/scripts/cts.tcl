@@ -1,4 +1,4 @@
-# Clock trees, SRAM clock lead, clk_tdc root delay, then timing repair on the built trees
+# Clock trees, SRAM clock lead, root delays, then timing repair on the built trees
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 stage_start cts
@@ -201,36 +201,44 @@ foreach row $lead_rows {
 }
 close $out
 
-# clk_tdc root delay
-# Its small tree is delayed at the port until its mean arrival at slow lies
-# within CLOCK_MATCH of clk_core's, so that the link word crosses on aligned
-# edges. Delay cells take the coarse steps, buffers the last ones.
-set tolerance $::env(CLOCK_MATCH)
-set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_tdc slow]}]
-set port_net [[$block findBTerm clk_tdc] getNet]
-set steps 0
-set step_delay [dict create sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_4 0.0]
-puts [format "cts: clk_tdc is %.3f ns ahead of clk_core" $gap]
-while {$gap > $tolerance} {
-    set cell sg13g2_buf_4
-    if {$gap - [dict get $step_delay sg13g2_dlygate4sd3_1] > -$tolerance} {
-        set cell sg13g2_dlygate4sd3_1
-    }
-    set root [lindex [$port_net getITerms] 0]
-    lassign [[$root getInst] getLocation] x y
+# Root delays of clk_tdc and clk_rd
+# Each smaller tree is delayed at its port until its mean arrival at slow
+# lies within CLOCK_MATCH of clk_core's. For clk_tdc this lets the link word
+# cross on aligned edges. For clk_rd it is needed in shift mode, where one
+# test clock drives all three trees and the FIFO crossings and port registers
+# would otherwise see the 1.5 ns between them as hold and port skew. Delay
+# cells take the coarse steps, buffers the last ones.
+proc delay_root {clock} {
+    set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $cell -net [$port_net getName] -buffer_name clk_tdc_delay_$steps \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr steps
-    estimate_parasitics -placement
-    set before $gap
-    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_tdc slow]}]
-    dict set step_delay $cell [expr {$before - $gap}]
-    puts [format "cts: %s at the clk_tdc root, %.3f ns ahead" $cell $gap]
-    if {$gap >= $before} {
-        error "a delay cell at the clk_tdc root did not delay the tree"
+    set tolerance $::env(CLOCK_MATCH)
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
+    set port_net [[$block findBTerm $clock] getNet]
+    set steps 0
+    set step_delay [dict create sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_4 0.0]
+    puts [format "cts: %s is %.3f ns ahead of clk_core" $clock $gap]
+    while {$gap > $tolerance} {
+        set cell sg13g2_buf_4
+        if {$gap - [dict get $step_delay sg13g2_dlygate4sd3_1] > -$tolerance} {
+            set cell sg13g2_dlygate4sd3_1
+        }
+        set root [lindex [$port_net getITerms] 0]
+        lassign [[$root getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -net [$port_net getName] -buffer_name ${clock}_delay_$steps \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr steps
+        estimate_parasitics -placement
+        set before $gap
+        set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
+        dict set step_delay $cell [expr {$before - $gap}]
+        puts [format "cts: %s at the %s root, %.3f ns ahead" $cell $clock $gap]
+        if {$gap >= $before} {
+            error "a delay cell at the $clock root did not delay the tree"
+        }
     }
 }
+delay_root clk_tdc
+delay_root clk_rd
 
 detailed_placement
 estimate_parasitics -placement

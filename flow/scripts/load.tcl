@@ -55,8 +55,17 @@ proc read_constraints {sdc} {
 
 # The flow times the functional SDC with scan_en left free, so that its net is
 # buffered and the shift paths get hold repair. Sign-off holds it in each mode.
+# A chain passes between clk_core and clk_rd only through a lockup latch, and
+# that hop exists only in shift mode, where one clock drives all three ports.
+# With the enable free the flow would time it between the two asynchronous
+# clocks, so it is cut here. In functional mode the held enable removes it.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+    set lockups [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockups]} {
+        set_false_path -from [get_clocks clk_core] -through $lockups -to [get_clocks clk_rd]
+        set_false_path -from [get_clocks clk_rd] -through $lockups -to [get_clocks clk_core]
+    }
 }
 
 proc load_stage {db_file} {
@@ -259,7 +268,7 @@ proc report_stage {stage} {
               $total_count $total_area [expr {100.0 * $total_area / $cell_area}]]
 
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.txt
-    report_design_area > $reports/${stage}_area.txt
+    tee -file $reports/${stage}_area.txt {report_design_area}
     unset_case_analysis [get_ports scan_en]
 }
 
