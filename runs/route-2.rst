@@ -1,9 +1,15 @@
 Second routed block (route-2)
 =============================
 
-route-2 repeats route-1 with the global-route capacity on Metal5 lowered from
-0.1 to 0.05, after one gcell at an SRAM corner was one track short in a trial
-global route. The flow ran from global placement to GDS, then the whole
+route-2 differs from route-1 in the floorplan and in global routing. The
+bands between the two inner SRAMs of each column now take no cells (but a strip
+for the scan port buffers): left free, the placer had put half of each bank's
+logic behind its SRAM, so SRAM nets and clock branches ran round the macros,
+which gave route-1 its clk_core insertion of 2.81 ns and most of its setup
+miss. The global-route capacity on Metal5 was also lowered from 0.1 to 0.05,
+after one gcell at an SRAM corner was one track short in a trial global route.
+With the bands empty the bank channels run at about 70% density, so the
+channel height is to be reconsidered. The flow ran from global placement to GDS, then the whole
 sign-off command with ``--record`` (which wrote ``runs/signoff.csv``) and the
 own checks.
 
@@ -56,5 +62,8 @@ exceeds the placement estimate were never repaired after routing. The
 remaining misses and their causes are in ``signoff/pending``. The own
 clk_core skew of 0.569 ns is the only clock-tree target still missed.
 
-The flow scripts were changed after this run (the lockup-latch bounds left the
-SDC, and the tree script changed); those changes are not yet in a recorded run.
+The committed flow also delays clk_rd at its root so that its mean insertion
+follows clk_core's, aimed at the shift-mode hold and port-skew misses, and cuts
+the lockup hops in the flow instead of the SDC. A build with these changes
+routed with setup -0.561 ns and hold -0.048 ns in the flow's own reports, and
+clk_core skew 0.584 ns; it has not been through the sign-off command.
