@@ -1,7 +1,7 @@
 # hist_engine
 
 # Physical flow, in a make of its own so that its settings stay out of the other targets
-FLOW_TARGETS = synth floorplan scan pdn global-place stitch place image cts route finish \
+FLOW_TARGETS = synth floorplan scan pdn global-place stitch place image cts route eco finish views \
 	check-floorplan check-floorplan-bad check-flow ci-flow
 
 .PHONY: $(FLOW_TARGETS)
@@ -44,7 +44,7 @@ include checks/checks.mk
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := test

@@ -44,9 +44,13 @@ proc sinks_of {net} {
     return $found
 }
 
-# The instance behind a net, past buffers, inverters and delay cells
+# The instance behind a net, past buffers, inverters and delay cells, or
+# port:NAME where an input port drives it
 proc source_of {net} {
     while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return port:[[lindex [$net getBTerms] 0] getName]
+        }
         set driver [net_driver $net]
         if {$driver eq "" || ![is_repeater $driver]} {
             return $driver
@@ -132,6 +136,9 @@ foreach cell $hold_cells {
             lappend kinds sram
         } elseif {[regexp {^sg13g2_dl[hl]} [[$target getMaster] getName]] && $pin eq "D"} {
             lappend kinds scan_hop
+        } elseif {$pin eq "SCD" && [string match port:* [source_of [[$inst findITerm A] getNet]]]} {
+            # A chain's first flop, fed from its scan_in port: no hop between clocks
+            lappend kinds other
         } elseif {$pin eq "SCD"} {
             set launch [source_of [[$inst findITerm A] getNet]]
             set launch_clock [expr {$launch eq "" ? "" : [clock_port $launch]}]

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scan_shift.sh NETLIST [OUTPUT_FOLDER]
 # Traces the scan chains of a netlist and shifts a pattern through all of them
-# in Icarus, once with the resets released and once with every raw reset low.
+# in Icarus: with the resets released, with every raw reset low, and with
+# each raw reset low alone.
 set -u
 cd "$(dirname "$0")/.."
 netlist=${1:-}
@@ -44,7 +45,7 @@ iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -I "$out" -o "$out/shift.vvp" chec
 [ "${PIPESTATUS[0]}" -eq 0 ] || { head -20 "$out/build.log"; fail "build failed, see $out/build.log"; }
 
 status=$traced
-for run in released resets_low; do
+for run in released resets_low core_low tdc_low rd_low; do
     vvp -n "$out/shift.vvp" +run=$run > "$out/$run.log" 2>&1
     verdict=$(grep "^check \(PASS\|FAIL\) scan_shift/$run" "$out/$run.log")
     if [ -z "$verdict" ]; then

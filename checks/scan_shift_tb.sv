@@ -9,7 +9,9 @@ module scan_shift_tb;
   localparam real HALF = 20.0;
 
   logic clock = 1'b0;
-  logic reset_n;
+  logic rst_core_n;
+  logic rst_tdc_n;
+  logic rst_rd_n;
   logic [7:0] scan_in = 8'd0;
   wire [7:0] scan_out;
   wire [127:0] thru_out_data;
@@ -22,9 +24,9 @@ module scan_shift_tb;
     .clk_core(clock),
     .clk_tdc(clock),
     .clk_rd(clock),
-    .rst_core_n(reset_n),
-    .rst_tdc_n(reset_n),
-    .rst_rd_n(reset_n),
+    .rst_core_n(rst_core_n),
+    .rst_tdc_n(rst_tdc_n),
+    .rst_rd_n(rst_rd_n),
     .tdc_valid(8'd0),
     .tdc_type(8'd0),
     .tdc_pixel(40'd0),
@@ -52,12 +54,20 @@ module scan_shift_tb;
   string failed;
   int seed = 1;
 
+  // Runs: released (every raw reset high), resets_low (all three low), and
+  // core_low, tdc_low, rd_low (that reset alone low, the others high).
   // Each falling edge first compares scan_out with the bit shifted in length[k]
   // cycles earlier, then drives the next bit.
   initial begin
     if (!$value$plusargs("run=%s", run))
       run = "released";
-    reset_n = run == "released";
+    if (run != "released" && run != "resets_low" && run != "core_low" && run != "tdc_low" && run != "rd_low") begin
+      $display("check FAIL scan_shift/%s unknown run", run);
+      $finish;
+    end
+    rst_core_n = !(run == "resets_low" || run == "core_low");
+    rst_tdc_n = !(run == "resets_low" || run == "tdc_low");
+    rst_rd_n = !(run == "resets_low" || run == "rd_low");
     for (int k = 0; k < 8; k++) begin
       length[k] = chain_length(k);
       wrong[k] = 0;

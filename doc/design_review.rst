@@ -106,7 +106,12 @@ does not exist yet.
      - medium
      - Every reset is held released while ``scan_en`` is high, and the raw
        reset only reaches D of the first synchroniser stage.
-     - Scan shift simulation with each raw reset low (not yet built).
+     - Own scan shift simulation of the routed netlist (``make
+       check-scan-shift``): a pattern through all eight chains with the resets
+       released, with all three raw resets low, and with each raw reset low
+       alone. All five pass on the clean-1 netlist. On the small bad case the
+       run with ``rst_tdc_n`` alone low finds the broken chain that the runs
+       with the other resets alone low pass.
    * - R1
      - A reset asserted asynchronously changes flops between clock edges, so
        the core can sample a half-cleared link word and the result port can

@@ -54,8 +54,8 @@ which no input reaches because only five of the eight state codes are used.
 
 The sign-off mutation check catches 30 of 30 mutants over all modules and 17 of
 20 in control logic. The three survivors were each traced through all ten runs
-with monitors and a hand-made copy of the mutant. None changed a port, and we
-could not find an input that makes it do so. The tool did not prove them
+with monitors and a hand-made copy of the mutant. None changed a port, and no
+input was found that makes one do so. The tool did not prove them
 equivalent, so they stay listed here as weaknesses of the bench.
 
 .. list-table::
@@ -78,9 +78,17 @@ equivalent, so they stay listed here as weaknesses of the bench.
        cycle. Queues fill only in ACCUM, where no sweep or scan takes the bank's
        slot, and the scan starts only after every queue is empty.
 
-Not run yet
------------
+Gate level, scan shift and four-state runs
+------------------------------------------
 
-Gate-level simulation of the synthesised and final netlists, the scan shift
-simulation through the stitched chains, and the four-state simulation of the
-control outputs after reset.
+- The sign-off ``gatesim`` check runs the bench on the synthesised and on the
+  final netlist; it passed in the clean-1 run.
+- The own scan shift simulation (``make check-scan-shift``, Icarus with the
+  kit's cell models and a 0.1 ns clock-to-output on every flop) traces the
+  eight chains of the final netlist and shifts a pattern through all of them,
+  with the raw resets released, with all three low, and with each one low
+  alone. All five runs passed on the clean-1 netlist. Its bad case, a netlist
+  with a broken chain, fails as expected.
+- The own four-state simulation (``make check-xstate``) resets the RTL in
+  Icarus from unknown state and fails if a control output is still unknown
+  after reset; CI runs it with its bad cases.

@@ -95,9 +95,25 @@ export SRAM_CLOCK_LEAD = 0.2
 export CLOCK_SKEW_LIMIT = 0.5
 export CLOCK_MATCH = 0.1
 
+# A gated branch that runs ahead of clk_core's mean is delayed by these
+# buffers in front of its gate.
+export GATE_DELAY_CELL = sg13g2_buf_2
+
+# Clock pins whose slow slew exceeds this get a buffer of their own of this
+# cell. Sign-off holds clock pins to 150 ps at typical; slow edges run longer.
+export CLOCK_SLEW_SLOW = 0.18
+export CLOCK_SPLIT_CELL = sg13g2_buf_8
+
 # Timing repair
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
+
+# Post-route repair: slew and capacitance held this many percent under their
+# limits, against the gap between the flow's extraction and sign-off's
+export ECO_DRV_MARGIN = 15
+
+# Buffer beside an SRAM pin that is still over its limit after repair_design
+export MACRO_PIN_BUFFER = sg13g2_buf_4
 
 # Routing layers: signals from Metal2 to Metal5, supplies up to TopMetal1
 export MIN_ROUTING_LAYER = Metal2

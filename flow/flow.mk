@@ -33,7 +33,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn global-place stitch place image cts route finish check-floorplan \
+.PHONY: synth floorplan scan pdn global-place stitch place image cts route eco finish views check-floorplan \
 	check-floorplan-bad check-flow ci-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -46,6 +46,7 @@ place: $(BUILD)/4_place.odb
 image: $(REPORTS)/placement.png
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco_shift.odb
 finish: $(BUILD)/final.gds $(REPORTS)/routed.png
 
 # Synthesis
@@ -128,7 +129,8 @@ $(BUILD)/4_place.odb: $(BUILD)/place.key
 
 # Clock trees, SRAM clock lead, clk_tdc root delay, setup and hold repair
 CTS_SETTINGS = CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-	SRAM_CLOCK_LEAD CLOCK_SKEW_LIMIT CLOCK_MATCH SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+	SRAM_CLOCK_LEAD CLOCK_SKEW_LIMIT CLOCK_MATCH GATE_DELAY_CELL CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
 $(BUILD)/cts.key: $(BUILD)/4_place.odb FORCE
 	@$(STAMP) $@ "$(call settings,$(CTS_SETTINGS))" $< \
@@ -156,15 +158,44 @@ $(BUILD)/route.key: $(BUILD)/6_grt.odb FORCE
 $(BUILD)/6_route.odb: $(BUILD)/route.key
 	$(call run_stage,detail_route.tcl,$(BUILD)/6_grt.odb,6_route)
 
+# Post-route repair on extracted parasitics, in rounds: each reads the
+# extraction of the round before, repairs and routes the changed nets again.
+# Two functional rounds (slow clock leaves, slew and capacitance, setup and
+# hold), since rerouted nets come out longer than estimated, then a hold
+# round in shift mode.
+ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_DRV_MARGIN MACRO_PIN_BUFFER CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
+	GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+
+# $(1) round, $(2) input database's stem, $(3) mode, $(4) repairs
+define eco_round
+$$(BUILD)/eco_$(1).key: $$(BUILD)/$(2).odb FORCE
+	@$$(STAMP) $$@ "$$(call settings,$$(ECO_SETTINGS)) ECO_CHECKS=$(4)" $$< \
+		flow/scripts/eco.tcl flow/scripts/extract.tcl flow/hist_engine.$(3).sdc $$(COMMON)
+
+$$(BUILD)/6_eco_$(1).odb: export ECO_ROUND = $(1)
+$$(BUILD)/6_eco_$(1).odb: export ECO_MODE = $(3)
+$$(BUILD)/6_eco_$(1).odb: export ECO_CHECKS = $(4)
+$$(BUILD)/6_eco_$(1).odb: export ECO_SPEF = $$(CURDIR)/$$(BUILD)/$(2)
+$$(BUILD)/6_eco_$(1).odb: export FLOW_SDC = $$(CURDIR)/flow/hist_engine.$(3).sdc
+$$(BUILD)/6_eco_$(1).odb: $$(BUILD)/eco_$(1).key
+	FLOW_IN=$$(BUILD)/$(2).odb FLOW_OUT=$$(BUILD)/$(2) $$(OPENROAD) flow/scripts/extract.tcl \
+		> $$(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $$(LOGS)/$(2)_extract.log; exit 1; }
+	$$(call run_stage,eco.tcl,$$(BUILD)/$(2).odb,6_eco_$(1))
+endef
+
+$(eval $(call eco_round,func1,6_route,func,clock design setup hold))
+$(eval $(call eco_round,func2,6_eco_func1,func,clock design setup hold))
+$(eval $(call eco_round,shift,6_eco_func2,shift,hold))
+
 # Antenna repair, fill, final database, DEF and netlist, routed reports
 FINISH_SETTINGS = DIODE_CELL ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-$(BUILD)/finish.key: $(BUILD)/6_route.odb FORCE
+$(BUILD)/finish.key: $(BUILD)/6_eco_shift.odb FORCE
 	@$(STAMP) $@ "$(call settings,$(FINISH_SETTINGS))" $< \
 		flow/scripts/finish.tcl flow/hist_engine.func.sdc $(COMMON)
 
 $(BUILD)/final.odb: $(BUILD)/finish.key
-	$(call run_stage,finish.tcl,$(BUILD)/6_route.odb,final)
+	$(call run_stage,finish.tcl,$(BUILD)/6_eco_shift.odb,final)
 
 # GDS
 # The layer file's LEF paths count from the DEF's real folder, so it is
@@ -188,6 +219,36 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/scripts/check_gds.py
 		-r flow/scripts/check_gds.py > $(LOGS)/check_gds.log 2>&1; \
 		status=$$?; grep "^check" $(LOGS)/check_gds.log; exit $$status
 	mv $(BUILD)/final.tmp.gds $@
+
+# Hand-off views in build/views: abstract LEF, a Liberty model for each
+# corner (each in a session of its own), the netlist, GDS, SPEF for each
+# corner and both SDC files
+VIEWS = build/views
+VIEW_CORNERS = slow typ fast
+view_spef = $(if $(filter typ,$(1)),$(BUILD)/final.spef,$(BUILD)/final_$(1).spef)
+
+views: $(VIEWS)/hist_engine.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hist_engine_$(corner).lib)
+	cp $(BUILD)/final.v $(VIEWS)/hist_engine.v
+	cp $(BUILD)/final.gds $(VIEWS)/hist_engine.gds
+	$(foreach corner,$(VIEW_CORNERS),cp $(call view_spef,$(corner)) $(VIEWS)/hist_engine_$(corner).spef;)
+	cp flow/hist_engine.func.sdc flow/hist_engine.shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+$(VIEWS)/hist_engine.lef: $(BUILD)/final.odb flow/scripts/views_lef.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	FLOW_IN=$< FLOW_OUT=$@ $(OPENROAD) flow/scripts/views_lef.tcl > $(LOGS)/views_lef.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_lef.log; exit 1; }
+
+# The functional SDC without set_driving_cell, for the timing models only
+$(VIEWS)/ideal_drive.sdc: flow/hist_engine.func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/hist_engine_%.lib: $(BUILD)/final.odb $(BUILD)/final.gds flow/scripts/views_lib.tcl $(VIEWS)/ideal_drive.sdc
+	@mkdir -p $(LOGS)
+	FLOW_IN=$(BUILD)/final.odb FLOW_OUT=$@ VIEW_CORNER=$* VIEW_SPEF=$(call view_spef,$*) \
+		VIEW_SDC=$(CURDIR)/$(VIEWS)/ideal_drive.sdc $(OPENROAD) flow/scripts/views_lib.tcl \
+		> $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 # Routed picture
 $(REPORTS)/routed.png: $(BUILD)/final.odb flow/scripts/route_image.tcl
@@ -241,3 +302,9 @@ check-flow: $(BUILD)/4_gpl.odb
 	done; exit $$status
 
 ci-flow: check-flow
+
+# An OpenROAD script of one's own in the flow's environment, to look into a
+# stage's database: make -f flow/flow.mk run-script SCRIPT=FILE
+.PHONY: run-script
+run-script:
+	$(OPENROAD) $(SCRIPT)

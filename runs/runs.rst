@@ -79,3 +79,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 670,658 (54.0%)
      - :doc:`route-2`
+   * - clean-1
+     - 2026-12-23
+     - GDS, whole sign-off, from a clean checkout
+     - -1.373 (clk_core)
+     - -16.81
+     - -0.045 (func and shift, slow)
+     - 0
+     - 0
+     - 670,813 (54.0%)
+     - :doc:`clean-1`

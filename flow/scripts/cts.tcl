@@ -71,6 +71,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $::env(FLOW_REPORTS)/cts_clocks_tree.txt
 
+# Leaves whose far sinks end too slowly get a buffer of their own
+set split [split_slow_clock_leaves cts_leaf]
+puts "cts: $split slow clock leaves split"
+if {$split} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -113,6 +121,126 @@ proc remove_idle_buffers {} {
     }
     return $removed
 }
+
+# Gated branches
+# The tree builder balances a gated branch against the free tree only
+# coarsely: in the routed block of the clean-1 run, the registers behind the
+# bank clock gates arrived at 2.05 to 2.25 ns at slow and the rest of clk_core
+# at 2.40 to 2.55, and in a later build the scan unit's gated branch came
+# 0.2 ns after the mean. Each clk_core gate whose registers' mean slow arrival
+# lies more than CLOCK_MATCH ahead of the mean over all clk_core registers
+# gets buffers in front of its clock input, one at a time. A gate that lies
+# as far behind moves its clock input up the tree, to the net above it whose
+# arrival brings the branch closest to the mean, as long as that net keeps
+# to the fanout limit. Either moves the whole branch, SRAM clock pins
+# included. The SRAM lead is set afterwards.
+proc gate_clock_arrival {gate pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin "[$gate getName]/$pin"] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times clk_core slow]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk_core slow]]
+}
+
+# Arrival at the output of a net's driver, clk_core at slow
+proc net_clock_arrival {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk_core slow]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk_core slow]]
+}
+
+# Moves a late gate's clock input up through the buffers above it
+proc advance_gate {gate now reference} {
+    set clk [$gate findITerm CLK]
+    set net [$clk getNet]
+    set here [net_clock_arrival $net]
+    set best ""
+    set best_error [expr {abs($now - $reference)}]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+        set time [net_clock_arrival $net]
+        if {$time eq ""} break
+        set error [expr {abs($now - ($here - $time) - $reference)}]
+        if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best eq ""} { return $now }
+    $clk disconnect
+    $clk connect $best
+    estimate_parasitics -placement
+    return [expr {$now - ($here - [net_clock_arrival $best])}]
+}
+
+proc balance_gates {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macro_pins {}
+    foreach inst [block_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "CLOCK"} { dict set macro_pins [pin_name $iterm] 1 }
+        }
+    }
+    set ::arrivals [clock_sink_arrivals]
+    set register_times {}
+    dict for {name time} [dict get $::arrivals clk_core slow] {
+        if {![dict exists $macro_pins $name]} { lappend register_times $time }
+    }
+    set reference [mean $register_times]
+    set out [open $::env(FLOW_REPORTS)/cts_gates.txt w]
+    puts $out [format "%-32s %8s %10s %10s  %s" gate sinks before_ns after_ns change]
+    foreach gate [clock_gates] {
+        if {[gate_clock_arrival $gate GCLK] eq ""} continue
+        set times {}
+        foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+            set name [pin_name $iterm]
+            if {[dict exists $macro_pins $name]} continue
+            if {[dict exists $::arrivals clk_core slow $name]} {
+                lappend times [dict get $::arrivals clk_core slow $name]
+            }
+        }
+        set before [mean $times]
+        set now $before
+        set steps 0
+        lassign [$gate getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {$now - $reference > $::env(CLOCK_MATCH)} {
+            set now [advance_gate $gate $now $reference]
+            set steps -1
+        }
+        while {$reference - $now > $::env(CLOCK_MATCH) && $steps >= 0 && $steps < 8} {
+            set start [gate_clock_arrival $gate GCLK]
+            set net [[$gate findITerm CLK] getNet]
+            set name [string map {\\ {} / _ . _ [ _ ] _} [$gate getName]]
+            insert_buffer -buffer_cell $::env(GATE_DELAY_CELL) -net [$net getName] \
+                -load_pins [list [sta::find_pin "[$gate getName]/CLK"]] \
+                -buffer_name ${name}_delay_$steps -net_name ${name}_delay_net_$steps -location $location
+            estimate_parasitics -placement
+            set now [expr {$now + [gate_clock_arrival $gate GCLK] - $start}]
+            incr steps
+        }
+        set action [expr {$steps < 0 ? "moved up" : "$steps buffers"}]
+        set line [format "%-32s %8d %10.3f %10.3f  %s" [$gate getName] [llength $times] $before $now $action]
+        puts $out $line
+        puts "gate $line"
+    }
+    puts $out [format "\nclk_core registers' mean before balancing %.3f ns at slow" $reference]
+    close $out
+}
+balance_gates
+puts "cts: [remove_idle_buffers] idle clock buffers removed"
+detailed_placement
+estimate_parasitics -placement
+
 
 # SRAM clock lead
 # The tree builder balances each SRAM with its bank's flops. The SRAM clock

@@ -39,14 +39,10 @@ write_def [file rootname $final].def
 write_verilog [file rootname $final].v
 
 # Reports on extracted parasitics
-# One extraction serves both corners, so the fast corner's hold is read with
-# nominal wires rather than minimum ones.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file rootname $final].spef
-foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $final].spef
-}
+# final.spef holds the nominal extraction for hand-off; the reports read
+# each corner's own, as sign-off does.
+extract_corners [file rootname $final]
+read_corner_spefs [file rootname $final]
 report_stage route
 wire_summary $reports/route_wires.txt
 foreach net {VDD VSS} {

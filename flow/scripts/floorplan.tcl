@@ -132,11 +132,17 @@ puts [format "spine %.2f to %.2f, west band %.2f to %.2f" $west_edge $east_edge 
 # Middle bands
 # The rows between the two inner SRAMs of a column can be reached only round
 # the SRAMs' spine ends. Logic placed there drew bank nets and clock branches
-# across the macros, so the bands get a placement blockage, apart from a strip
-# along the west edge for the scan port buffers.
+# across the macros, so the bands get a placement blockage. A strip along the
+# west edge is kept for the scan port buffers: it has a blockage of its own,
+# which the stitching stage removes once global placement is done, since
+# cells from the crowded bank channels spilt into it when it was open
+# (run clean-1) and drew long wires and slow clock leaves there.
 set strip $::env(SCAN_PORT_STRIP)
 odb::dbBlockage_create $block [um [expr {$core_lx + $strip}]] [um $band_bottom] [um $west_edge] [um $band_top]
 odb::dbBlockage_create $block [um $east_edge] [um $band_bottom] [um $core_ux] [um $band_top]
+set strip_box [list [um $core_lx] [um $band_bottom] [um [expr {$core_lx + $strip}]] [um $band_top]]
+odb::dbBlockage_create $block {*}$strip_box
+odb::dbStringProperty_create $block scan_port_strip $strip_box
 
 # Pins
 # Pin groups follow the data flow: the TDC link enters on the north side lane

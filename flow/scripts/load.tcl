@@ -55,17 +55,10 @@ proc read_constraints {sdc} {
 
 # The flow times the functional SDC with scan_en left free, so that its net is
 # buffered and the shift paths get hold repair. Sign-off holds it in each mode.
-# A chain passes between clk_core and clk_rd only through a lockup latch, and
-# that hop exists only in shift mode, where one clock drives all three ports.
-# With the enable free the flow would time it between the two asynchronous
-# clocks, so it is cut here. In functional mode the held enable removes it.
+# The hops through the scan lockup latches stay cut, as the functional SDC
+# cuts them; the shift rounds of the post-route repair time them.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set lockups [get_pins -quiet scan_lockup_*/Q]
-    if {[llength $lockups]} {
-        set_false_path -from [get_clocks clk_core] -through $lockups -to [get_clocks clk_rd]
-        set_false_path -from [get_clocks clk_rd] -through $lockups -to [get_clocks clk_core]
-    }
 }
 
 proc load_stage {db_file} {
@@ -75,6 +68,30 @@ proc load_stage {db_file} {
     free_scan_enable
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Extraction of the routed wires with the kit's nominal rules, written as SPEF
+# for each corner as sign-off reads it: capacitance times 1.12 at slow and
+# 0.88 at fast, resistance as extracted. PREFIX.spef keeps the nominal values.
+# Extraction rewrites the wires' encoding, so a database that is to be routed
+# again must not be extracted in the same session.
+set ::corner_cap_factors {slow 1.12 fast 0.88}
+
+proc extract_corners {prefix} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $prefix.spef
+    # Each factor applies to the extracted values, not to the last adjusted ones
+    foreach {corner factor} $::corner_cap_factors {
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        write_spef ${prefix}_$corner.spef
+    }
+}
+
+proc read_corner_spefs {prefix} {
+    foreach {corner factor} $::corner_cap_factors {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
 }
 
 proc save_stage {db_file} {
@@ -121,6 +138,49 @@ proc clock_sink_arrivals {} {
         }
     }
     return $found
+}
+
+# Clock leaves that end too slowly
+# A leaf cluster of the tree can hold sinks far apart, such as a bank's
+# registers in its channel and in the spine, and its long wire then gives
+# the far sinks a slow edge. Every register or macro clock pin whose slow
+# slew exceeds CLOCK_SLEW_SLOW gets, with the others of its net over it, a
+# buffer of its own at their centre. Returns the number of buffers added.
+proc split_slow_clock_leaves {prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [sta::all_registers -clock_pins]
+    foreach inst [block_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set by_net {}
+    foreach pin $pins {
+        if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_SLOW)} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend by_net [get_full_name $net] $pin
+    }
+    set added 0
+    dict for {net slow_pins} $by_net {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $slow_pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $slow_pins]
+        set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        insert_buffer -buffer_cell $::env(CLOCK_SPLIT_CELL) -net $net -load_pins $slow_pins \
+            -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added -location $location
+        puts [format "clock leaf %s: %d slow sinks get a buffer at %.1f %.1f" $net $count {*}$location]
+        incr added
+    }
+    return $added
 }
 
 # Insertion (latest sink), mean and skew of every clock at every corner

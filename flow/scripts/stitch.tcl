@@ -10,6 +10,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
+# The strip for the scan port buffers, closed during global placement
+# (floorplan.tcl), opens now
+set strip_property [odb::dbStringProperty_find $block scan_port_strip]
+if {$strip_property eq "NULL"} {
+    error "the floorplan recorded no scan port strip"
+}
+set strip_box [$strip_property getValue]
+set opened 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $strip_box} {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+    }
+}
+if {$opened != 1} {
+    error "found $opened blockages on the scan port strip, expected 1"
+}
+
 proc find_master {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {

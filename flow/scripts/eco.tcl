@@ -1,0 +1,230 @@
+# Post-route repair on the routed database, timed on extracted parasitics
+#
+# One round: read the routed wires' extraction, repair slew, capacitance, setup and
+# hold with the SDC named by FLOW_SDC, legalise only the new and resized
+# cells, drop the wires of every net whose pins changed or moved, and route
+# those nets again. ECO_CHECKS chooses the repairs: "clock design setup hold"
+# in functional mode (slow clock leaves, slew and capacitance, setup, hold),
+# "hold" in shift mode. A round that changes nothing keeps
+# the routed wires as they are.
+#
+# In functional mode the scan enable is left free as in every other stage
+# (load.tcl), so that shift paths are timed too. In shift mode it stays held
+# at 1 as the shift SDC sets it: one test clock then drives all three trees,
+# and the crossings between them get hold checks that functional mode cuts.
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+stage_start eco
+
+set ::clock_tree_built 1
+read_libraries
+read_db $::env(FLOW_IN)
+read_constraints $::env(FLOW_SDC)
+if {$::env(ECO_MODE) eq "func"} {
+    free_scan_enable
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(FLOW_REPORTS)
+set round $::env(ECO_ROUND)
+set checks $::env(ECO_CHECKS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extracted parasitics of the routed wires, read at both corners. They come
+# from a session of its own (extract.tcl), since extraction here would leave
+# wires that the detailed router refuses.
+read_corner_spefs $::env(ECO_SPEF)
+
+# Timing before the round, in the mode of this round's SDC
+proc slack_line {label} {
+    set setup_wns [sta::worst_slack_cmd max]
+    set hold_wns [sta::worst_slack_cmd min]
+    set line [format "%-8s setup %8.3f ns  hold %8.3f ns  slew %4d  capacitance %4d" $label \
+                  [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns] \
+                  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts "eco: $line"
+    return $line
+}
+set before [slack_line before]
+
+# What the routed database holds now
+# Each instance's master and place, and each net's pins.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set old_master {}
+set old_place {}
+foreach inst [$block getInsts] {
+    dict set old_master [$inst getName] [[$inst getMaster] getName]
+    dict set old_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set old_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set old_pins [$net getName] [net_pins $net]
+}
+
+# SRAM pins over their limits
+# repair_design leaves some SRAM pins over their tight Liberty limits (0.595 ns
+# of input slew, 64 fF on an output at slow). Each input over gets a buffer
+# beside it; each output over gets one that takes all its loads.
+proc buffer_macro_violators {prefix} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set over {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            dict set over $name 1
+        }
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach inst [block_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![dict exists $over [get_full_name $pin]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            set net [get_full_name [get_nets -of_objects $pin]]
+            if {[$iterm isInputSignal]} {
+                insert_buffer -buffer_cell $::env(MACRO_PIN_BUFFER) -net $net -load_pins [list $pin] \
+                    -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added -location $location
+            } else {
+                insert_buffer -buffer_cell $::env(MACRO_PIN_BUFFER) -net $net \
+                    -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added -location $location
+            }
+            incr added
+        }
+    }
+    return $added
+}
+
+# Repairs
+# The clock nets are left alone: repair_design and repair_timing skip them.
+global_route -start_incremental
+if {"clock" in $checks} {
+    puts "eco: [split_slow_clock_leaves eco_${round}_leaf] slow clock leaves split"
+}
+if {"design" in $checks} {
+    repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN) -verbose
+    puts "eco: [buffer_macro_violators eco_${round}_sram] buffers at SRAM pins"
+}
+if {"setup" in $checks} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+if {"hold" in $checks} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+# Legal placement of the new and resized cells only
+# Every other placed cell is locked, so that the routed wires still fit.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $old_master $name]} continue
+    if {[dict get $old_master $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Nets to route again: new pins, lost pins, or a pin on a cell that moved
+# or changed master
+set moved {}
+set new_cells 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_master $name]} {
+        incr new_cells
+        continue
+    }
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $old_master $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        dict set moved $name 1
+    } elseif {[dict get $old_place $name] ne $place} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+global_route -end_incremental
+puts "eco: $new_cells new cells, $resized resized, [dict size $moved] moved or resized, $unrouted nets to route"
+
+# Routing of the changed nets
+set violations 0
+if {$unrouted > 0} {
+    detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
+    set violations [route_violations $reports/eco_${round}_drc.rpt]
+}
+save_stage $::env(FLOW_OUT)
+
+# Timing after the round, on the extraction of the new wires. The database
+# is saved already, so the rewritten wires go nowhere.
+set spef $::env(FLOW_OUT).after
+extract_corners $spef
+read_corner_spefs $spef
+file delete $spef.spef ${spef}_slow.spef ${spef}_fast.spef
+set after [slack_line after]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${round}_drv.txt
+
+set out [open $reports/eco_${round}.txt w]
+puts $out "round $round, $::env(ECO_MODE) mode, repairs: $checks, constraints [file tail $::env(FLOW_SDC)]"
+puts $out $before
+puts $out $after
+puts $out "new cells $new_cells"
+puts $out "resized cells $resized"
+puts $out "nets routed again $unrouted"
+puts $out "router violations $violations"
+close $out
+puts "eco: round $round, $violations router violations"
+stage_end
