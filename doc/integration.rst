@@ -21,7 +21,7 @@ Supplies
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide every 75.6 um,
 which are also the block's supply pins. The SRAM array supply ``VDDARRAY`` is
 joined to ``VDD`` inside the block. No net of the block uses TopMetal2, which
-is left to the chip's grid. Our static drop figure assumes that the chip's
+is left to the chip's grid. The static drop figure assumes that the chip's
 TopMetal2 straps feed every TopMetal1 pin along its length, as the sign-off
 command does by default. A sparser chip grid adds its own drop, and the 3% limit
 is shared between the block and the chip.
@@ -46,7 +46,7 @@ Scan
 
 In shift mode the chip drives one test clock of at most 25 MHz into all three
 clock ports, with ``scan_en`` high. Every flop is on one of eight chains from
-``scan_in[k]`` to ``scan_out[k]``, 685 or 686 flops long, with a lockup latch
+``scan_in[k]`` to ``scan_out[k]``, 674 or 675 flops long, with a lockup latch
 at each change of clock domain. While ``scan_en`` is high every reset is held
 released inside the block. The block has no capture mode of its own.
 
@@ -82,3 +82,25 @@ Budgets count from the mean clock arrival at the block's registers.
 
 Every port is driven by, or drives, the equivalent of an ``sg13g2_buf_4`` into
 15 fF.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views into ``build/views`` from the final
+database:
+
+- ``hist_engine.lef``: abstract with the pins and the obstructions of every
+  used layer;
+- ``hist_engine_slow.lib``, ``hist_engine_typ.lib`` and ``hist_engine_fast.lib``:
+  timing models of the functional mode, each written in an OpenROAD session
+  with only that corner's libraries and parasitics loaded, since with several
+  corners loaded the fast model takes the slow clock-to-output and hides hold
+  misses at the top. They are written from the functional SDC without its
+  ``set_driving_cell``, which would otherwise be counted into every arc from
+  a clock port;
+- ``hist_engine_slow.spef``, ``_typ`` and ``_fast``: the extraction with
+  capacitance times 1.12, 1.0 and 0.88, as the sign-off command reads it;
+- ``hist_engine.v``, ``hist_engine.gds``, and both SDC files.
+
+The models carry the clock insertion of the block's own trees, so the top
+balances its clocks to the port, not to the registers.

@@ -178,6 +178,7 @@ $$(BUILD)/6_eco_$(1).odb: export ECO_CHECKS = $(4)
 $$(BUILD)/6_eco_$(1).odb: export ECO_SPEF = $$(CURDIR)/$$(BUILD)/$(2)
 $$(BUILD)/6_eco_$(1).odb: export FLOW_SDC = $$(CURDIR)/flow/hist_engine.$(3).sdc
 $$(BUILD)/6_eco_$(1).odb: $$(BUILD)/eco_$(1).key
+	@mkdir -p $$(LOGS)
 	FLOW_IN=$$(BUILD)/$(2).odb FLOW_OUT=$$(BUILD)/$(2) $$(OPENROAD) flow/scripts/extract.tcl \
 		> $$(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $$(LOGS)/$(2)_extract.log; exit 1; }
 	$$(call run_stage,eco.tcl,$$(BUILD)/$(2).odb,6_eco_$(1))

@@ -115,13 +115,15 @@ set_false_path -hold -from [get_ports rst_rd_n] -to [get_cells rd_reset/stage1*]
 
 
 # Scan lockup latches
-# A chain passes between clk_core and clk_rd only through a lockup latch, and
-# the latch's output reaches only the next flop's scan input. In functional
-# mode scan_en is 0, so that input is never selected and the hop carries no
-# data between the two asynchronous clocks. Every path from a latch is
-# therefore false here; shift mode times the hops under its one test clock.
-# The latches exist once the chains are stitched, after global placement.
+# A chain passes between clock domains only through a lockup latch, and the
+# latch's output reaches only the next flop's scan input. In functional mode
+# scan_en is 0, so that input is never selected and the hop carries no data.
+# Every path from a latch is still bounded like the crossings above, so that
+# each path between two clocks has a bound, with no hold check; shift mode
+# times the hops under its one test clock. The latches exist once the chains
+# are stitched, after global placement.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-    set_false_path -from $lockups
+    set_max_delay -ignore_clock_latency 6.9 -from $lockups
+    set_false_path -hold -from $lockups
 }

@@ -89,3 +89,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 670,813 (54.0%)
      - :doc:`clean-1`
+   * - route-3
+     - 2026-12-23
+     - GDS, whole sign-off
+     - +0.129 (clk_core)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 672,161 (54.0%)
+     - :doc:`route-3`

@@ -116,6 +116,45 @@ proc buffer_macro_violators {prefix} {
     return $added
 }
 
+# Drivers still over their capacitance limit
+# On a few nets repair_design finds the extracted load over the limit but,
+# estimating the net afresh, inserts nothing. Each such standard-cell driver
+# takes the next drive strength of its own function.
+proc upsize_cap_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set over {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            dict set over $name 1
+        }
+    }
+    set dont_use $::env(DONT_USE_CELLS)
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} continue
+        set driven ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $over [get_full_name $pin]]} { set driven [get_cells -of_objects $pin] }
+        }
+        if {$driven eq ""} continue
+        foreach bigger {2 4 8 16} {
+            if {$bigger <= $size || "${base}_$bigger" in $dont_use} continue
+            set cell [get_lib_cells -quiet */${base}_$bigger]
+            if {[llength $cell]} {
+                replace_cell $driven [lindex $cell 0]
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
+
 # Repairs
 # The clock nets are left alone: repair_design and repair_timing skip them.
 global_route -start_incremental
@@ -125,6 +164,7 @@ if {"clock" in $checks} {
 if {"design" in $checks} {
     repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN) -verbose
     puts "eco: [buffer_macro_violators eco_${round}_sram] buffers at SRAM pins"
+    puts "eco: [upsize_cap_violators] drivers over their capacitance limit upsized"
 }
 if {"setup" in $checks} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
