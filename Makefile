@@ -40,10 +40,12 @@ include checks/checks.mk
 
 # Whole sign-off from a clean checkout: the flow to GDS, the command in every
 # mode and corner, then the own checks. Both run even when the other fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -122,7 +122,8 @@ does not exist yet.
        of its own clock.
      - ``reset_min``, every reset at its minimum length alone, together and
        staggered. Sign-off crossings, reset scheme: each raw reset reaches only
-       its synchroniser. Four-state simulation of the reset (not yet built). An
+       its synchroniser. Own four-state simulation of the reset (``make
+       check-xstate``): no control output unknown after reset. An
        asynchronous clear arriving at different times is a timing effect that
        simulation cannot show, so the structure is the cover.
    * - R2

@@ -1006,6 +1006,20 @@ sampled on the same edge that launches it. The port budgets count from the mean
 clock arrival at the port registers, so every port register of a clock sits on
 a few leaf buffers close to its pins.
 
+As built (``flow/scripts/cts.tcl``), the trees differ from this table in two
+ways. No trunk is placed by hand: OpenROAD's tree builder makes each tree from
+the port, with each clock gate moved first to the centre of its registers, so
+that the gated tree starts there. Its balance between gated and free branches
+was coarse, so the stage then delays each gated branch that runs ahead of
+clk_core's mean by buffers in front of its gate, and moves a gate that runs
+behind up the tree. And clk_rd is delayed at its root like clk_tdc, to within
+0.1 ns of clk_core's mean: in shift mode one test clock drives all three
+trees, and the 1.4 ns between clk_rd's compact tree and clk_core's gave hold
+and port-skew misses in the route-2 run. In route-5 the longest clk_core
+insertion is 2.551 ns at slow, the skew over every sink 0.472 ns and the SRAM
+lead 0.14 to 0.17 ns, which the skew limit holds below the 0.2 ns aimed at
+here.
+
 
 Power grid
 ==========

@@ -112,8 +112,10 @@ export HOLD_SLACK_MARGIN = 0.03
 # limits, against the gap between the flow's extraction and sign-off's
 export ECO_DRV_MARGIN = 15
 
-# Buffer beside an SRAM pin that is still over its limit after repair_design
+# Buffer beside an SRAM pin that is still over its limit after repair_design,
+# and the SRAM's output capacitance limit at slow (its Liberty max_capacitance)
 export MACRO_PIN_BUFFER = sg13g2_buf_4
+export MACRO_OUTPUT_CAP = 0.064
 
 # Routing layers: signals from Metal2 to Metal5, supplies up to TopMetal1
 export MIN_ROUTING_LAYER = Metal2

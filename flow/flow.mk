@@ -163,7 +163,7 @@ $(BUILD)/6_route.odb: $(BUILD)/route.key
 # Two functional rounds (slow clock leaves, slew and capacitance, setup and
 # hold), since rerouted nets come out longer than estimated, then a hold
 # round in shift mode.
-ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_DRV_MARGIN MACRO_PIN_BUFFER CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
+ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_DRV_MARGIN MACRO_PIN_BUFFER MACRO_OUTPUT_CAP CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
 	GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # $(1) round, $(2) input database's stem, $(3) mode, $(4) repairs

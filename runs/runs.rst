@@ -99,3 +99,23 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 672,161 (54.0%)
      - :doc:`route-3`
+   * - route-4
+     - 2026-12-23
+     - GDS, whole sign-off, recorded
+     - +0.077 (clk_core)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 672,105 (54.0%)
+     - :doc:`route-4`
+   * - route-5
+     - 2026-12-23
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.078 (clk_core)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 672,197 (54.0%)
+     - :doc:`route-5`

@@ -78,10 +78,24 @@ foreach net [$block getNets] {
     dict set old_pins [$net getName] [net_pins $net]
 }
 
+# Total load on a net at slow, from its extraction
+proc net_load_slow {net_name} {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 $net_name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: \S+-(\S+)} $text -> load]} {
+        error "no total capacitance in the report of net $net_name"
+    }
+    return $load
+}
+
 # SRAM pins over their limits
 # repair_design leaves some SRAM pins over their tight Liberty limits (0.595 ns
 # of input slew, 64 fF on an output at slow). Each input over gets a buffer
-# beside it; each output over gets one that takes all its loads.
+# beside it; each output over, or within ECO_DRV_MARGIN percent of
+# MACRO_OUTPUT_CAP, gets one that takes all its loads. The margin covers the
+# rerouting of antenna repair after these rounds, which took one SRAM output
+# from under its limit to 0.7 fF over it (run route-4).
 proc buffer_macro_violators {prefix} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -99,15 +113,22 @@ proc buffer_macro_violators {prefix} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
             set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {![dict exists $over [get_full_name $pin]]} continue
+            set net [get_full_name [get_nets -of_objects $pin]]
+            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            if {![llength $loads]} continue
+            set near 0
+            if {[$iterm isOutputSignal]} {
+                set near [expr {[net_load_slow $net] > \
+                                $::env(MACRO_OUTPUT_CAP) * (1.0 - $::env(ECO_DRV_MARGIN) / 100.0)}]
+            }
+            if {!$near && ![dict exists $over [get_full_name $pin]]} continue
             lassign [$iterm getAvgXY] found x y
             set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-            set net [get_full_name [get_nets -of_objects $pin]]
             if {[$iterm isInputSignal]} {
                 insert_buffer -buffer_cell $::env(MACRO_PIN_BUFFER) -net $net -load_pins [list $pin] \
                     -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added -location $location
             } else {
-                insert_buffer -buffer_cell $::env(MACRO_PIN_BUFFER) -net $net \
+                insert_buffer -buffer_cell $::env(MACRO_PIN_BUFFER) -net $net -load_pins $loads \
                     -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added -location $location
             }
             incr added
