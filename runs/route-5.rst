@@ -77,7 +77,18 @@ Thin margins, listed as weaknesses rather than misses:
 - setup at slow has 78 ps and hold at fast 31 ps (the repair's hold margin is
   30 ps).
 - Sign-off's kit decks ran without the extra rules and density (its notes say
-  so); antennas were checked by sign-off's antenna check only.
+  so). The stricter copy of the kit's antenna deck that sign-off's help gives
+  for nets across an SRAM's edge was run by hand on route-5's GDS (KLayout,
+  6 minutes) and reported no marker in any rule; it was not shown to catch a
+  planted fault, and ``make`` does not run it.
+
+The same commit was then built again by ``make signoff`` on a fresh clone with
+an empty ``build/`` folder (run clean-2, 50 minutes at ``NUM_CORES=8``): it
+gave SIGNOFF PASS with the same figures (setup +0.078 ns, hold +0.031 ns,
+672,197 um2, 57.24 mW), so the flow repeats exactly at that thread count.
+There the lock check had nothing to judge, since the clone stood where the
+locked reference files cannot be reached; every other check passed as in route-5, and so did
+every own check.
 
 Excerpts: ``route-5/signoff_summary.txt``, ``route-5/own_checks.txt``,
 ``route-5/flow_slack.txt``, ``route-5/clock_tree.txt``,

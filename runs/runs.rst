@@ -119,3 +119,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 672,197 (54.0%)
      - :doc:`route-5`
+   * - clean-2
+     - 2026-12-24
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.078 (clk_core)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 672,197 (54.0%)
+     - :doc:`route-5`
