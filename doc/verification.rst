@@ -19,7 +19,8 @@ Bench runs
      - cases and checks
    * - ``basic``
      - basic (coarse, zoom with early hits, third pass), coates (every segment
-       of table T, amplitudes checked exactly)
+       of table T, amplitudes checked exactly), closing (timestamps in the last
+       link word before the closing marker, counted in their pass)
    * - ``thresholds``
      - thresholds (coarse and zoom thresholds that one shared value could not
        serve), bypass (same word at distance 1, 2 and 3, four lanes on one bank,
@@ -44,6 +45,65 @@ Bench runs
    * - ``reset_sweep``
      - ``rst_rd_n`` at 24 and ``rst_core_n`` at 16 offsets around one FIFO
        record transfer
+
+Bin latency
+-----------
+
+Without contention a timestamp must reach its bin within 10 clk_core cycles,
+counted from the clk_tdc edge at which ``link_rx`` captures it (the plan,
+section Pipeline and bin latency). A monitor in the testbench measures this for
+every timestamp of the uncontended passes that lands in a bin. Early hits go to
+the early counts and are not timed. The monitor notes each timestamp in the
+link register with its capture edge. Each count write on port B of a bank is paired
+with the oldest capture of the same pixel and bin, where the bin comes from the
+window in the expected record of the pass. The clear writes of the sweep and the
+scan are not counted. The run fails when a timestamp takes longer than the
+bound, when a count write finds no capture in the 64 cycles before it, or when
+the number of timed timestamps differs from the totals in the records of the
+timed passes.
+
+The timed passes are all those of thresholds, coates and closing and the first
+pass of workload, in the runs that start every case after a full reset and
+inject nothing. Their words are packed so that no core cycle sends two entries
+to one bank. The monitor checks this in every cycle and fails the run if a bank
+queue holds a second entry or its head has to wait for the issue slot. The
+reader stalls of these runs only slow the scan, which never overlaps
+accumulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - timed
+     - latency (clk_core cycles)
+   * - ``basic`` (coates, closing)
+     - 5,040
+     - 8 to 9
+   * - ``thresholds`` (thresholds)
+     - 17,040
+     - 8 to 9
+   * - ``workload`` (first pass)
+     - 5,134
+     - 8 to 9
+
+The worst figure is 9 cycles (``FIGURE bin_latency_cycles 9`` in all three
+runs of ``tb/run_bench.sh``). The figures run from 8 to 9 cycles, which is what
+the plan's pipeline table gives for lanes 0-3 and lanes 4-7. The bound is the
+plusarg ``+latency_bound`` (default 10). After its ten runs,
+``tb/run_bench.sh`` repeats the run with the worst figure with the bound one
+cycle below it, and fails unless that run fails on the latency. The repeated
+run fails as it should:
+
+.. code-block:: text
+
+   latency_bad  failed       bound 8 on basic
+   ERROR: 96223.008 ns, case coates, record 0: bin latency 9 clk_core cycles above the bound of 8 (pixel 6, bin 118)
+
+The monitor names nets inside the RTL, which the sign-off rules forbid in a
+bench because the same bench also runs on netlists. It is compiled only when
+``RTL_PROBES`` is defined. ``tb/run_bench.sh`` defines it and the sign-off
+builds do not, so the sign-off bench, gate-level and mutant runs print that the
+latency was not timed.
 
 Coverage and mutants
 --------------------

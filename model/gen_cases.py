@@ -746,8 +746,72 @@ def case_short():
     return case
 
 
+def spread(settings, placed, rng):
+    """One timestamp per (lane, pixel), each on the bank of its lane number."""
+    lanes = []
+    for lane, pixel in placed:
+        bin_index = 8 * rng.randrange(16) + (lane ^ (pixel & 7))
+        if settings.kind[pixel]:
+            code = settings.start[pixel] + bin_index
+        else:
+            code = 32 * bin_index + rng.randrange(32)
+        lanes.append(timestamp(pixel, code))
+    return lanes
+
+
+def case_closing():
+    case = Case("closing", 1111)
+    rng = case.rng
+    n = 4
+    late = list(range(16, 24))
+    targets = {pixel: (rng.randrange(100, 3900), 0.6) for pixel in range(16)}
+    case.idle(200)
+    case.word([set_n(n), set_thr_coarse(1), set_thr_zoom(1)])
+    case.idle(3)
+
+    def dead_lanes():
+        return [timestamp(pixel, rng.randrange(4096)) for pixel in late[:7]]
+
+    # The late pixels are hit only in the word before the closing marker's word
+    def run_pass(pass_number):
+        cycles = laser_cycles(rng, n, targets, 0, 2)
+        lanes = [marker()]
+        for hits in cycles[:-1]:
+            lanes.extend(hits + [marker()])
+        lanes.extend(cycles[-1])
+        case.words(pack_distinct(lanes, case.pending))
+        case.word(spread(case.engine.active, enumerate(late), rng))
+        expect(case.state == model.ACCUM, "closing: pass %d still open before its closing word" % pass_number)
+        case.word([marker()] + dead_lanes())
+        expect(case.state == model.DRAIN, "closing: pass %d ends in its closing word" % pass_number)
+        case.idle(4)
+        return case.wait()
+
+    # coarse, then zoom on the windows that the coarse scan sets
+    for pass_number in (0, 1):
+        result = run_pass(pass_number)
+        for pixel in late:
+            record = pixel_result(result, pixel)
+            expect(record["total"] == 1 and record["kind"] == pass_number,
+                   "closing: pass %d pixel %d" % (pass_number, pixel))
+        case.idle(10)
+
+    # N = 1: the start marker's word is also the last word before the closing marker
+    case.word([set_n(1)])
+    case.idle(3)
+    placed = list(zip(range(1, 8), late))
+    case.word([marker()] + spread(case.pending, placed, rng))
+    case.word([marker()] + dead_lanes())
+    expect(case.state == model.DRAIN, "closing: pass 2 ends in its closing word")
+    case.idle(4)
+    result = case.wait()
+    for _, pixel in placed:
+        expect(pixel_result(result, pixel)["total"] == 1, "closing: pass 2 pixel %d" % pixel)
+    return case
+
+
 CASES = [case_basic, case_thresholds, case_bypass, case_wall, case_settings, case_deadtime, case_workload,
-         case_random, case_coates, case_short]
+         case_random, case_coates, case_short, case_closing]
 
 
 def build():

@@ -162,6 +162,7 @@ module hist_engine_tb;
     if (finished)
       return;
     finished = 1'b1;
+    latency_summary();
     $display("bench: test %s, %0d core cycles, %0d rd cycles, %0d errors", test_name, core_cycles, rd_cycles, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1123,6 +1124,193 @@ module hist_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Bin latency from the link register to the SRAM write
+
+`ifdef RTL_PROBES
+  // Built only with RTL_PROBES, which tb/run_bench.sh defines. The monitor names nets inside the
+  // RTL hierarchy, and the sign-off builds must not, because they also run the bench on netlists.
+
+  // A capture still unmatched after CAPTURE_SPAN cycles was discarded, counted dead or went to an
+  // early count, and is dropped. A count write that then finds no capture fails the run.
+  localparam longint CAPTURE_SPAN = 64;
+
+  typedef struct {
+    longint cycle;
+    int pixel;
+    int code;
+  } capture_t;
+
+  int latency_bound = 10;
+  int latency_worst = -1;
+  longint latency_timed = 0;
+  bit timing = 1'b0;
+  string timed_name = "";
+  int timed_limit = 0;
+  int case_best = 0;
+  int case_worst = 0;
+  int case_over = 0;
+  int case_waits = 0;
+  longint case_timed = 0;
+  longint case_expected = 0;
+  capture_t captured [$];
+
+  initial
+    void'($value$plusargs("latency_bound=%d", latency_bound));
+
+  // probes
+  logic [7:0] count_write;
+  logic [7:0] write_half;
+  logic [7:0] write_addr [0:7];
+  logic [3:0] queue_fill [0:7];
+
+  for (genvar k = 0; k < 8; k++) begin : probe
+    assign count_write[k] = dut.bank[k].update.ram.wr_en & ~dut.bank[k].update.s2_clear;
+    assign write_half[k] = dut.bank[k].update.s2_half;
+    assign write_addr[k] = dut.bank[k].update.ram.wr_addr;
+    assign queue_fill[k] = 4'(dut.xbar.bank[k].fill);
+  end
+
+  // Passes timed from the start of a case, in the runs that load every case after a full reset
+  // with no hook. thresholds, coates and closing are packed so that no core cycle sends two
+  // entries to one bank, and the first workload pass sends four distinct banks per cycle, so no
+  // bank queue holds a second entry. The other cases and passes contend on purpose.
+  function automatic int timed_passes(input string name);
+    case (test_name)
+      "basic", "thresholds", "wall", "random", "workload": ;
+      default: return 0;
+    endcase
+    case (name)
+      "thresholds", "coates", "closing": return MAX_PASSES;
+      "workload": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Bin of a timestamp under the window of its pass, from the expected record, or -1 outside it
+  function automatic int bin_of(input int pixel, input int code);
+    logic [63:0] record;
+    int start;
+    record = expect_mem[1 + PASS_RECORDS * (rec_index / PASS_RECORDS) + pixel];
+    if (!record[57])
+      return code >> 5;
+    start = int'(record[11:0]);
+    if (code < start || code - start >= 128)
+      return -1;
+    return code - start;
+  endfunction
+
+  function automatic void count_written(input int bank, input longint cycle);
+    int pixel;
+    int bin;
+    int found;
+    int latency;
+    pixel = int'(write_addr[bank][7:3]);
+    bin = int'({write_addr[bank][2:0], write_half[bank], 3'(bank) ^ write_addr[bank][5:3]});
+    while (captured.size() != 0 && cycle - captured[0].cycle > CAPTURE_SPAN)
+      void'(captured.pop_front());
+    found = -1;
+    for (int i = 0; i < captured.size() && found < 0; i++)
+      if (captured[i].pixel == pixel && bin_of(pixel, captured[i].code) == bin)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("count write of pixel %0d bin %0d on bank %0d matches no timestamp captured in the last %0d clk_core cycles",
+                     pixel, bin, bank, CAPTURE_SPAN));
+      return;
+    end
+    latency = int'(cycle - captured[found].cycle);
+    captured.delete(found);
+    case_timed++;
+    if (case_timed == 1 || latency < case_best)
+      case_best = latency;
+    if (latency > case_worst)
+      case_worst = latency;
+    if (latency > latency_bound) begin
+      if (case_over == 0)
+        fail($sformatf("bin latency %0d clk_core cycles above the bound of %0d (pixel %0d, bin %0d)", latency, latency_bound, pixel, bin));
+      case_over++;
+    end
+  endfunction
+
+  function automatic void open_timing();
+    logic [63:0] record;
+    captured.delete();
+    case_best = 0;
+    case_worst = 0;
+    case_over = 0;
+    case_waits = 0;
+    case_timed = 0;
+    case_expected = 0;
+    for (int index = 0; index < timed_limit && index < exp_total; index++) begin
+      record = expect_mem[1 + index];
+      if (!record[63])
+        case_expected += longint'(record[27:12]);
+    end
+  endfunction
+
+  function automatic void close_timing();
+    if (case_timed == 0 || case_timed != case_expected)
+      fail($sformatf("%0d timestamps timed, the records count %0d in the timed passes", case_timed, case_expected));
+    if (case_over != 0)
+      $display("bench: %0d timestamps of case %s above the bin latency bound", case_over, case_name);
+    if (case_waits != 0)
+      $display("bench: %0d bank queue waits in the timed passes of case %s", case_waits, case_name);
+    $display("bench: case %s, %0d timestamps timed, bin latency %0d to %0d clk_core cycles", case_name, case_timed, case_best, case_worst);
+    latency_timed += case_timed;
+    if (case_worst > latency_worst)
+      latency_worst = case_worst;
+  endfunction
+
+  // Sampled on the falling edge, with rising edges numbered by core_cycles. While clk_tdc is high
+  // the link register holds the word it captured at edge core_cycles, and a count write set up
+  // on port B lands at edge core_cycles + 1.
+  always @(negedge clk_core) begin
+    bit now;
+    if (case_name != timed_name) begin
+      timed_name = case_name;
+      timed_limit = PASS_RECORDS * timed_passes(case_name);
+    end
+    now = case_active && rec_index < timed_limit && rec_index < exp_total;
+    if (now && !timing)
+      open_timing();
+    else if (!now && timing)
+      close_timing();
+    timing = now;
+
+    if (timing) begin
+      if (clk_tdc)
+        for (int i = 0; i < 8; i++)
+          if (dut.link.lane_valid[i] && !dut.link.lane_type[i])
+            captured.push_back('{core_cycles, int'(dut.link.lane_pixel[5 * i +: 5]), int'(dut.link.lane_code[12 * i +: 12])});
+
+      // uncontended: no queue holds a second entry and every head issues at once
+      for (int k = 0; k < 8; k++)
+        if (queue_fill[k] > 4'd1 || (dut.q_valid[k] && !dut.q_pop[k])) begin
+          if (case_waits == 0)
+            fail($sformatf("bank %0d queue waits with %0d entries in a timed pass", k, queue_fill[k]));
+          case_waits++;
+        end
+
+      for (int k = 0; k < 8; k++)
+        if (count_write[k])
+          count_written(k, core_cycles + 1);
+    end
+  end
+
+  function automatic void latency_summary();
+    if (latency_worst < 0) begin
+      $display("bench: bin latency, no pass of this run is timed");
+      return;
+    end
+    $display("bench: bin latency of %0d timestamps, worst %0d clk_core cycles, bound %0d", latency_timed, latency_worst, latency_bound);
+    $display("FIGURE bin_latency_cycles %0d", latency_worst);
+  endfunction
+`else
+  function automatic void latency_summary();
+    $display("bench: bin latency not timed, RTL_PROBES is not defined in this build");
+  endfunction
+`endif
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic test_cases(input string names[$], input int mode);
@@ -1414,7 +1602,7 @@ module hist_engine_tb;
     $display("bench: test %s, clk_core %0.3f ns, clk_tdc %0.3f ns, clk_rd %0.1f ns from %0.3f ns", test_name, period_ns, 2.0 * period_ns, RD_PERIOD, rd_offset_ns);
 
     case (test_name)
-      "basic": test_cases('{"basic", "coates"}, READY_ALWAYS);
+      "basic": test_cases('{"basic", "coates", "closing"}, READY_ALWAYS);
       "thresholds": test_cases('{"thresholds", "bypass"}, READY_HALF);
       "wall": test_cases('{"wall", "settings"}, READY_BURSTY);
       "random": test_cases('{"deadtime", "random"}, READY_BURSTY);
