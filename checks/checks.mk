@@ -51,14 +51,17 @@ check-clocks-bad:
 		echo "check-clocks-bad: the bad case passed"; exit 1; fi
 	$(call expect_failures,clocks,$(CHECKS_OUT)/bad/clocks.log,$(CHECKS_CASES)/clocks_expected.txt)
 
-# Hold-fix area by source, table in build/checks/holdfix.txt
+# Hold-fix area by class, timed at fast on the database's fast SPEF; tables in
+# build/checks/holdfix.txt and holdfix_cells.txt
 check-holdfix:
 	@$(RUN_CHECK) holdfix $(CHECKS_OUT)/holdfix.log env $(CHECKS_ENV) CHECK_DESIGN=$(HOLDFIX_DB) \
+		CHECK_SDC=flow/hist_engine.func.sdc CHECK_SPEF=$(HOLDFIX_DB:.odb=_fast.spef) \
 		$(CHECKS_OPENROAD) checks/holdfix.tcl
 
 check-holdfix-bad:
 	@if $(RUN_CHECK) holdfix $(CHECKS_OUT)/bad/holdfix.log env $(CHECKS_ENV) CHECK_OUT=$(CHECKS_OUT)/bad \
-		CHECK_DESIGN=$(CHECKS_CASES)/timing_small.def $(CHECKS_OPENROAD) checks/holdfix.tcl > /dev/null; then \
+		CHECK_DESIGN=$(CHECKS_CASES)/holdfix_small.def CHECK_SDC=$(CHECKS_CASES)/holdfix_small.sdc \
+		$(CHECKS_OPENROAD) checks/holdfix.tcl > /dev/null; then \
 		echo "check-holdfix-bad: the bad case passed"; exit 1; fi
 	$(call expect_failures,holdfix,$(CHECKS_OUT)/bad/holdfix.log,$(CHECKS_CASES)/holdfix_expected.txt)
 

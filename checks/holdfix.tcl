@@ -1,36 +1,43 @@
-# Hold-fix cell area by source, against 8% of the standard-cell area
+# Hold-fix cell area by class, against 8% of the standard-cell area
 
 source checks/common.tcl
+source checks/hold_classes.tcl
 
-read_design holdfix_area $::env(CHECK_DESIGN)
+# Timed at fast, with scan_en left free as the flow's repair saw it, so that
+# the cells on shift paths find their paths too
+set ::clock_tree_built 1
+load_design holdfix_area $::env(CHECK_DESIGN) fast $::env(CHECK_SDC)
+if {[llength [get_ports -quiet scan_en]]} {
+    free_scan_enable
+}
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc plain_name {object} {
-    return [string map {\\ {}} [$object getName]]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
+# Parasitics: the fast SPEF of a routed design, else estimated from placement
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        report_item holdfix_area 0 "no file $spef"
+        finish
     }
-    return ""
+    if {[catch {read_parasitics $spef} message]} {
+        report_item holdfix_area 0 $message
+        finish
+    }
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
 }
 
-# Pins that a net reaches through buffers, inverters and delay cells
+# Ends of a cell's net through buffers, inverters and delay cells
 proc sinks_of {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![is_repeater $inst]} {
-            lappend found $iterm
+            lappend found [path_end $inst [[$iterm getMTerm] getName]]
             continue
         }
         set out [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
@@ -39,52 +46,30 @@ proc sinks_of {net} {
         }
     }
     foreach bterm [$net getBTerms] {
-        lappend found port:[$bterm getName]
+        lappend found [port_end [$bterm getName]]
     }
     return $found
 }
 
-# The instance behind a net, past buffers, inverters and delay cells, or
-# port:NAME where an input port drives it
 proc source_of {net} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
-            return port:[[lindex [$net getBTerms] 0] getName]
-        }
-        set driver [net_driver $net]
-        if {$driver eq "" || ![is_repeater $driver]} {
-            return $driver
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
-# The clock port behind a register, through the tree and its clock gates
-proc clock_port {inst} {
-    set net NULL
-    foreach pin {CLK GATE_N} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-            break
-        }
-    }
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
+            return [port_end [[lindex [$net getBTerms] 0] getName]]
         }
         set driver [net_driver $net]
         if {$driver eq ""} break
-        set net [[$driver findITerm [expr {[is_repeater $driver] ? "A" : "CLK"}]] getNet]
+        if {![is_repeater $driver]} {
+            return [path_end $driver Q]
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return [port_end ""]
 }
 
 # Standard cells and hold-fix cells. Repair names its hold buffers holdN, and
 # any other delay cell counts too unless it delays a clock.
 set cell_area 0.0
-set hold_cells {}
+set candidates {}
 set odd {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -96,104 +81,116 @@ foreach inst [$block getInsts] {
     if {$named && ![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
         lappend odd "[plain_name $inst] [$master getName]"
     } elseif {$named || $delay} {
-        lappend hold_cells [list $inst $area $named]
+        lappend candidates [list $inst $area $named]
     }
 }
 
-# Source of each hold-fix cell, by the first kind of endpoint it feeds, in this order
-set crossing_flops {_reset/stage|_to_(read|write)/|^converter/(phase_sample|hold_word)|^fifo/res_data}
-set sources {sram scan_hop through_bus crossing other}
-set totals {}
-set unresolved {}
+# Class of each cell from the worst hold path through it. A cell that no
+# timed path passes takes the first class of its source and each sink.
+set hold_cells {}
 set clock_delays 0
-foreach source $sources {
-    dict set totals $source {0 0.0}
-}
-foreach cell $hold_cells {
+set timed 0
+set by_neighbours 0
+set unresolved {}
+foreach cell $candidates {
     lassign $cell inst area named
-    set kinds {}
     set out [$inst findITerm X]
     set sinks [expr {[$out getNet] eq "NULL" ? {} : [sinks_of [$out getNet]]}]
-    set clocked 0
-    foreach sink $sinks {
-        if {![string match port:* $sink] && [[$sink getMTerm] getName] in {CLK GATE_N A_CLK B_CLK}} {
-            set clocked 1
-        }
-    }
-    if {$clocked && !$named} {
+    if {!$named && [lsearch -regexp -index 2 $sinks {^(CLK|GATE_N|A_CLK|B_CLK)$}] >= 0} {
         incr clock_delays
         continue
     }
-    foreach sink $sinks {
-        if {[string match port:* $sink]} {
-            lappend kinds other
-            continue
-        }
-        set target [$sink getInst]
-        set name [plain_name $target]
-        set pin [[$sink getMTerm] getName]
-        if {[[$target getMaster] isBlock]} {
-            lappend kinds sram
-        } elseif {[regexp {^sg13g2_dl[hl]} [[$target getMaster] getName]] && $pin eq "D"} {
-            lappend kinds scan_hop
-        } elseif {$pin eq "SCD" && [string match port:* [source_of [[$inst findITerm A] getNet]]]} {
-            # A chain's first flop, fed from its scan_in port: no hop between clocks
-            lappend kinds other
-        } elseif {$pin eq "SCD"} {
-            set launch [source_of [[$inst findITerm A] getNet]]
-            set launch_clock [expr {$launch eq "" ? "" : [clock_port $launch]}]
-            set capture_clock [clock_port $target]
-            if {$launch_clock eq "" || $capture_clock eq ""} {
-                lappend unresolved [plain_name $inst]
+
+    set name [plain_name $inst]
+    set paths [find_timing_paths -through [get_pins [$inst getName]/X] -path_delay min]
+    if {[llength $paths]} {
+        incr timed
+        set path [lindex $paths 0]
+        set start [timer_end [get_property $path startpoint]]
+        set end [timer_end [get_property $path endpoint]]
+        foreach side [list $start $end] {
+            if {[lindex $side 0] eq "" && [lindex $side 5] eq ""} {
+                lappend unresolved $name
             }
-            lappend kinds [expr {$launch_clock ne $capture_clock ? "scan_hop" : "other"}]
-        } elseif {[regexp {^thru/stage1_} $name]} {
-            lappend kinds through_bus
-        } elseif {[regexp $crossing_flops $name]} {
-            lappend kinds crossing
-        } else {
-            lappend kinds other
         }
+        set class [hold_class $start $end]
+        set through "[end_name $start] > [end_name $end]"
+    } else {
+        incr by_neighbours
+        set start [source_of [[$inst findITerm A] getNet]]
+        set classes [lmap end $sinks {hold_class $start $end}]
+        set class [lindex [hold_class_sort [lsort -unique [concat $classes unnamed]]] 0]
+        set through "no timed path, neighbours"
     }
-    foreach source $sources {
-        if {$source in $kinds || $source eq "other"} break
-    }
-    lassign [dict get $totals $source] count sum
-    dict set totals $source [list [incr count] [expr {$sum + $area}]]
+    lappend hold_cells [list $name [[$inst getMaster] getName] $area $class $through]
 }
 
 report_item holdfix_cells [expr {![llength $odd]}] \
     [string trim [format "%d buffers and delay cells, %d delay cells on clock nets left out, %d hold cells of another kind %s" \
-                      [expr {[llength $hold_cells] - $clock_delays}] $clock_delays [llength $odd] [lrange $odd 0 2]]]
+                      [llength $hold_cells] $clock_delays [llength $odd] [lrange $odd 0 2]]]
 report_item holdfix_sources [expr {![llength $unresolved]}] \
-    [string trim "[llength $unresolved] scan hops with no clock port found [lrange $unresolved 0 2]"]
+    [string trim [format "%d cells classed by a timed path, %d by their neighbours, %d with a path end that has no clock port %s" \
+                      $timed $by_neighbours [llength [lsort -unique $unresolved]] [lrange [lsort -unique $unresolved] 0 2]]]
 if {$cell_area == 0} {
     report_item holdfix_area 0 "no standard cells"
     finish
 }
 
-# Table and verdict
+# Totals by class
+set totals {}
+foreach class [concat $hold_class_order unnamed] {
+    dict set totals $class {0 0.0}
+}
+set hold_area 0.0
+foreach cell $hold_cells {
+    lassign $cell name master area class
+    if {![dict exists $totals $class]} {
+        dict set totals $class {0 0.0}
+    }
+    lassign [dict get $totals $class] count sum
+    dict set totals $class [list [incr count] [expr {$sum + $area}]]
+    set hold_area [expr {$hold_area + $area}]
+}
+proc share {part whole} {
+    return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
+}
+
+# Tables
 file mkdir $::env(CHECK_OUT)
 set table [open $::env(CHECK_OUT)/holdfix.txt w]
-puts $table "# Hold-fix cells of $::env(CHECK_DESIGN) by the endpoints they feed, areas in um2"
-puts $table [format "%-12s %6s %10s %8s" source cells area_um2 percent]
-set hold_area 0.0
-set hold_count 0
-foreach source $sources {
-    lassign [dict get $totals $source] count sum
-    set hold_area [expr {$hold_area + $sum}]
-    incr hold_count $count
-    puts $table [format "%-12s %6d %10.1f %8.2f" $source $count $sum [expr {100.0 * $sum / $cell_area}]]
+puts $table "# Hold-fix cells of $::env(CHECK_DESIGN) by the class of the hold path each one fixes"
+puts $table "# share: of the hold-fix area; total percent: of the standard-cell area"
+puts $table [format "%-24s %6s %9s %7s  %s" class cells area_um2 share label]
+foreach class [hold_class_sort [dict keys $totals]] {
+    lassign [dict get $totals $class] count sum
+    puts $table [format "%-24s %6d %9.1f %6.1f%%  %s" $class $count $sum [share $sum $hold_area] [hold_class_label $class]]
 }
-puts $table [format "%-12s %6d %10.1f %8.2f" total $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
-puts $table [format "%-12s %6s %10.1f %8.2f" budget "" [expr {0.08 * $cell_area}] 8.0]
-puts $table [format "%-12s %6s %10.1f" std_cells "" $cell_area]
+set unnamed_area [lindex [dict get $totals unnamed] 1]
+set unnamed_share [share $unnamed_area $hold_area]
+set percent [share $hold_area $cell_area]
+puts $table [format "%-24s %6d %9.1f %6.2f%%  of %.1f um2 of standard cells, limit 8%%" \
+                 total [llength $hold_cells] $hold_area $percent $cell_area]
+puts $table [format "%-24s %6s %9.1f %6.1f%%  of the hold-fix area, limit 10%%" \
+                 unnamed "" $unnamed_area $unnamed_share]
 close $table
 
-set percent [expr {100.0 * $hold_area / $cell_area}]
-set parts [lmap source $sources {format "%s %.0f" $source [lindex [dict get $totals $source] 1]}]
+set listing [open $::env(CHECK_OUT)/holdfix_cells.txt w]
+puts $listing [format "# %-30s %-22s %7s %-24s %s" cell master area_um2 class path]
+foreach cell [lsort -index 3 $hold_cells] {
+    lassign $cell name master area class through
+    puts $listing [format "%-32s %-22s %7.2f %-24s %s" $name $master $area $class $through]
+}
+close $listing
+
+# Verdicts
+set parts [lmap class [hold_class_sort [dict keys $totals]] {
+    format "%s %.0f" $class [lindex [dict get $totals $class] 1]
+}]
+report_item holdfix_unnamed [expr {$unnamed_share <= 10.0}] \
+    [format "%.1f um2 of %.1f um2 of hold-fix cells in no class, %.1f%%, limit 10%%" \
+         $unnamed_area $hold_area $unnamed_share]
 report_item holdfix_area [expr {$percent <= 8.0}] \
     [format "%.1f um2 in %d cells, %.2f%% of %.0f um2 of standard cells, limit 8%% (%s)" \
-         $hold_area $hold_count $percent $cell_area [join $parts {, }]]
+         $hold_area [llength $hold_cells] $percent $cell_area [join $parts {, }]]
 
 finish
