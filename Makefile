@@ -8,13 +8,16 @@ FLOW_TARGETS = synth floorplan scan pdn global-place stitch place image cts rout
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/flow.mk $@
 
+# The views are made from the finished build, under make -j too
+views: finish
+
 # Function: model, cases, bench and mutants through the sign-off command
 SIGNOFF_CONFIG = signoff/hist_engine.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test model-test cases-check bench mutants coverage ci-early
+.PHONY: test model-test cases-check bench bench-latency mutants coverage ci-early
 
-test: model-test cases-check bench mutants coverage
+test: model-test cases-check bench bench-latency mutants coverage
 
 model-test:
 	python3 -m unittest discover -s model
@@ -24,6 +27,11 @@ cases-check:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# The bench with its RTL probes: bin latency of the uncontended runs, and a
+# run with the bound set below the measured figure that must fail
+bench-latency:
+	tb/run_bench.sh
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
@@ -37,13 +45,14 @@ ci-early: global-place
 
 # Own checks of what the sign-off command does not measure
 include checks/checks.mk
+include checks/hold.mk
 
-# Whole sign-off from a clean checkout: the flow to GDS, the command in every
-# mode and corner, then the own checks. Both run even when the other fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# Whole sign-off from a clean checkout: the flow to GDS and the views, the
+# command in every mode and corner, then the own checks. Both run even when the
+# other fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: finish
+signoff: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \

@@ -57,13 +57,14 @@ export MACRO_HALO = 10.0
 # 700 um macro edge gives 123 um between the facing pin edges.
 export BANK_CHANNEL = 125.0
 
-# The middle band between the inner SRAMs of each column takes no cells,
-# except a strip this wide along the west edge for the scan port buffers.
-export SCAN_PORT_STRIP = 20.0
-
 # Pins: share of the spine, from the west, for the clocks, resets, TDC link
-# and result stream; the through-bus takes the east part.
+# and result stream; the through-bus takes the east part. The scan ports take
+# the first PIN_SCAN_SPAN um of the south side, west of the result stream.
 export PIN_THRU_SPLIT = 0.5
+export PIN_SCAN_SPAN = 40.0
+
+# clk_core sits alone in a gap this wide at the north end of the split
+export PIN_CLOCK_GAP = 20.0
 export PIN_MIN_DISTANCE = 0.96
 export TIE_SEPARATION = 0
 
@@ -77,6 +78,9 @@ export PDN_TM1_PITCH = 75.6
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Fan-out trees of the active settings registers
+export SETTINGS_BUFFER_CELL = sg13g2_buf_4
+
 # Scan chains, stitched after global placement
 export SCAN_CHAINS = 8
 
@@ -86,7 +90,10 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+
+# A clock gate feeds at most this many registers; a larger one is cloned
+export CLOCK_GATE_MAX_SINKS = 256
 
 # The SRAM clock pins lead their bank's flops by this much at slow, inside
 # the 0.5 ns skew limit, and clk_tdc's mean arrival is held this close to
@@ -95,9 +102,13 @@ export SRAM_CLOCK_LEAD = 0.2
 export CLOCK_SKEW_LIMIT = 0.5
 export CLOCK_MATCH = 0.1
 
-# A gated branch that runs ahead of clk_core's mean is delayed by these
-# buffers in front of its gate.
+# Branches that run ahead of the latest one are delayed: the free tree by a
+# chain of CLOCK_TRUNK_DELAY_CELL in front of its root, a gated branch or an
+# SRAM's clock pins by GATE_DELAY_CELL. A clock gate with two subtrees drives
+# one CLOCK_GATE_LOAD_CELL beside it.
 export GATE_DELAY_CELL = sg13g2_buf_2
+export CLOCK_TRUNK_DELAY_CELL = sg13g2_buf_16
+export CLOCK_GATE_LOAD_CELL = sg13g2_buf_16
 
 # Clock pins whose slow slew exceeds this get a buffer of their own of this
 # cell. Sign-off holds clock pins to 150 ps at typical; slow edges run longer.
@@ -107,6 +118,14 @@ export CLOCK_SPLIT_CELL = sg13g2_buf_8
 # Timing repair
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
+
+# Setup repair at placement, with ideal clocks, aims this far above zero:
+# route-6 lost 0.3 to 0.4 ns on the bank merge paths between placement and
+# routing, to the built clock trees and the routed wires.
+export PLACE_SETUP_MARGIN = 0.4
+
+# Buffer that gives a scan hop short of hold its own net (load.tcl)
+export SCAN_HOP_CELL = sg13g2_buf_1
 
 # Post-route repair: slew and capacitance held this many percent under their
 # limits, against the gap between the flow's extraction and sign-off's
@@ -124,10 +143,13 @@ export MAX_SUPPLY_LAYER = TopMetal1
 
 # Global routing capacity taken off each layer. Metal2 and Metal3 are kept
 # free for pin access, which roughly halves detailed routing time. The bank
-# channels' buses leave through the channel mouths on Metal3 and Metal5,
-# which overflowed there at 0.5 and 0.15, and at 0.1 on Metal5 one gcell on
-# an SRAM corner was still one track short.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05
+# channels' buses leave through the channel mouths on Metal3 to Metal5. With
+# 0.15 on Metal4 and 0.05 on Metal5, route-6's first global route left seven
+# gcells one track short at the mouth of the upper west channel, where 298
+# settings cells had spread into the channel's spine end once the bank
+# interface cells moved out to the SRAM pin edges; Metal4 at 0.1 and Metal5
+# in full cleared them.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.1 Metal5 0.0
 
 # Antenna diodes, and rounds of repair after detailed routing
 export DIODE_CELL = sg13g2_antennanp

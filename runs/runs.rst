@@ -129,3 +129,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 672,197 (54.0%)
      - :doc:`route-5`
+   * - route-6
+     - 2026-12-24
+     - GDS, flow's final timing, not signed off
+     - -0.214 (clk_core)
+     - -0.786
+     - +0.032 (fast)
+     - 0 (7 gcells at the first global route)
+     - 0
+     - 670,205 (54%)
+     - :doc:`route-6`

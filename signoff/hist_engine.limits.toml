@@ -100,3 +100,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 4000
+
+# outline fixed at RTL freeze: die 2,097.12 x 1,309.14 um (1.6:1, 52% utilization
+# as placed), so that four copies tile under the array
+[[goal]]
+figure = "die_area_um2"
+min = 2745000
+max = 2745900

@@ -130,8 +130,7 @@ foreach inst $macros {
 # Pin sides, by port name
 set sides {
     north {clk_core clk_tdc rst_core_n rst_tdc_n tdc_* thru_in_*}
-    south {thru_out_* res_* clk_rd rst_rd_n}
-    west {scan_*}
+    south {thru_out_* res_* clk_rd rst_rd_n scan_*}
 }
 set die [$block getDieArea]
 set wrong {}
@@ -162,6 +161,24 @@ foreach bterm [$block getBTerms] {
 }
 report_item pin_side [expr {![llength $wrong]}] \
     [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "$count signal pins on their sides"}]
+
+# Short edges: copies abut there, so no pin of any kind may sit on them
+set short_sides [expr {[$die dx] >= [$die dy] ? {west east} : {north south}}]
+set on_short {}
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    foreach side $short_sides {
+        set touches [switch $side {
+            west { expr {[$box xMin] <= [$die xMin]} }
+            east { expr {[$box xMax] >= [$die xMax]} }
+            north { expr {[$box yMax] >= [$die yMax]} }
+            south { expr {[$box yMin] <= [$die yMin]} }
+        }]
+        if {$touches} { lappend on_short "[$bterm getName] $side" }
+    }
+}
+report_item pin_short_edge [expr {![llength $on_short]}] \
+    [expr {[llength $on_short] ? [join [lrange $on_short 0 4] "; "] : "no pin on the [join $short_sides { or }] edge"}]
 
 # Layers: no signal above the top signal layer, in the settings or the layout
 set top_signal [$tech findLayer Metal5]

@@ -30,6 +30,12 @@ proc tree_sinks {net} {
     return $sinks
 }
 
+proc inst_location {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 proc clock_gates {} {
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -39,6 +45,70 @@ proc clock_gates {} {
     }
     return $gates
 }
+
+# Clock gates with many registers
+# A gate is cloned once per group of at most CLOCK_GATE_MAX_SINKS registers,
+# the groups cut by location, so that each copy sits among its own registers.
+# In route-5 the scan unit's one gate fed 1,009 registers across the spine,
+# its branch came out 0.3 ns deeper than the free tree, and the tree builder
+# put eight buf_16 (0.98 ns at slow) in front of every other register to
+# match it. The copies take the same inputs, so the gated clock is unchanged.
+proc split_locations {iterms parts} {
+    if {$parts <= 1} {
+        return [list $iterms]
+    }
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend keyed [list $x $y $iterm]
+    }
+    set xs [lmap entry $keyed {lindex $entry 0}]
+    set ys [lmap entry $keyed {lindex $entry 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+    set left_parts [expr {$parts / 2}]
+    set cut [expr {[llength $keyed] * $left_parts / $parts}]
+    set left [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] {lindex $entry 2}]
+    set right [lmap entry [lrange $keyed $cut end] {lindex $entry 2}]
+    return [concat [split_locations $left $left_parts] [split_locations $right [expr {$parts - $left_parts}]]]
+}
+
+set gate_report [open $::env(FLOW_REPORTS)/cts_gate_split.txt w]
+puts $gate_report [format "%-32s %8s %7s" gate sinks copies]
+foreach gate [clock_gates] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set parts [expr {([llength $loads] + $::env(CLOCK_GATE_MAX_SINKS) - 1) / $::env(CLOCK_GATE_MAX_SINKS)}]
+    puts $gate_report [format "%-32s %8d %7d" [$gate getName] [llength $loads] $parts]
+    if {$parts <= 1} continue
+    set index 0
+    foreach group [lrange [split_locations $loads $parts] 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$inst findITerm $pin] connect $net
+        }
+        $copy setLocation {*}[$gate getLocation]
+        $copy setPlacementStatus PLACED
+    }
+}
+close $gate_report
+global_connect
 
 # Clock gates at their branch points
 # Each gate goes to the centre of its registers, so that the channel branch
@@ -65,11 +135,36 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -balance_levels -repair_clock_nets
+    -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $::env(FLOW_REPORTS)/cts_clocks_tree.txt
+
+# Delay chains of the tree builder
+# The builder pads every branch to its deepest one by its own estimate,
+# with chains of up to nine buf_16 in front of the free tree and of each
+# bank's branches (0.98 ns at slow in route-5). They go, and the gated
+# branches are balanced against the free tree below.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} { lappend delay_buffers $inst }
+}
+foreach inst $delay_buffers {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$load findITerm $pin] connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+puts "cts: [llength $delay_buffers] delay buffers of the tree builder removed"
+estimate_parasitics -placement
 
 # Leaves whose far sinks end too slowly get a buffer of their own
 set split [split_slow_clock_leaves cts_leaf]
@@ -122,68 +217,129 @@ proc remove_idle_buffers {} {
     return $removed
 }
 
-# Gated branches
-# The tree builder balances a gated branch against the free tree only
-# coarsely: in the routed block of the clean-1 run, the registers behind the
-# bank clock gates arrived at 2.05 to 2.25 ns at slow and the rest of clk_core
-# at 2.40 to 2.55, and in a later build the scan unit's gated branch came
-# 0.2 ns after the mean. Each clk_core gate whose registers' mean slow arrival
-# lies more than CLOCK_MATCH ahead of the mean over all clk_core registers
-# gets buffers in front of its clock input, one at a time. A gate that lies
-# as far behind moves its clock input up the tree, to the net above it whose
-# arrival brings the branch closest to the mean, as long as that net keeps
-# to the fanout limit. Either moves the whole branch, SRAM clock pins
-# included. The SRAM lead is set afterwards.
-proc gate_clock_arrival {gate pin} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[sta::find_pin "[$gate getName]/$pin"] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $times clk_core slow]} { return "" }
-    return [sta::time_sta_ui [dict get $times clk_core slow]]
+# Clock gate drive
+# A clock gate is a size-1 cell. The builder hangs two subtree roots on each
+# bank gate, one by the SRAM and one among the flops, and the gate's output
+# edge then takes 0.2 to 0.3 ns at slow, which made the gate cost 0.5 ns.
+# Each gate with more than one load drives a CLOCK_GATE_LOAD_CELL beside it
+# instead. A gate whose own input edge is slower than CLOCK_SLEW_SLOW, at
+# the end of a long leaf of the builder's gate tree, gets a CLOCK_SPLIT_CELL
+# in front of it.
+set slow_gates {}
+foreach gate [clock_gates] {
+    set slew [get_property [sta::find_pin "[$gate getName]/CLK"] slew_max]
+    if {$slew > $::env(CLOCK_SLEW_SLOW)} {
+        lappend slow_gates $gate
+    }
 }
-
-# Arrival at the output of a net's driver, clk_core at slow
-proc net_clock_arrival {net} {
-    set driver [driver_of $net]
-    if {$driver eq ""} { return "" }
-    sta::worst_slack_cmd max
-    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk_core slow]} { return "" }
-    return [sta::time_sta_ui [dict get $times clk_core slow]]
+set driven 0
+foreach gate [clock_gates] {
+    set name [string map {\\ {} / _ . _ [ _ ] _} [$gate getName]]
+    set location [inst_location $gate]
+    if {$gate in $slow_gates} {
+        set clock_pin [sta::find_pin "[$gate getName]/CLK"]
+        insert_buffer -buffer_cell $::env(CLOCK_SPLIT_CELL) -net [get_full_name [get_nets -of_objects $clock_pin]] \
+            -load_pins [list $clock_pin] -buffer_name ${name}_feed -net_name ${name}_feed_net -location $location
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {[llength [$gated_net getITerms]] > 2} {
+        insert_buffer -buffer_cell $::env(CLOCK_GATE_LOAD_CELL) -net [$gated_net getName] \
+            -buffer_name ${name}_drive -net_name ${name}_drive_net -location $location
+        incr driven
+    }
 }
+set fed [llength $slow_gates]
+puts "cts: $driven clock gates drive a buffer beside them, $fed get a buffer in front"
+detailed_placement
+estimate_parasitics -placement
 
-# Moves a late gate's clock input up through the buffers above it
-proc advance_gate {gate now reference} {
-    set clk [$gate findITerm CLK]
-    set net [$clk getNet]
-    set here [net_clock_arrival $net]
-    set best ""
-    set best_error [expr {abs($now - $reference)}]
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-        set time [net_clock_arrival $net]
-        if {$time eq ""} break
-        set error [expr {abs($now - ($here - $time) - $reference)}]
-        if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
-            set best $net
-            set best_error $error
+# Branch balancing
+# The deepest clk_core branch sets the reference: the bank gates, which sit
+# in their channels behind the builder's gate tree. The free tree gets a
+# chain of buffers in front of its root, and each gated branch that runs
+# ahead a chain in front of its gate, until every branch's mean slow
+# arrival lies within CLOCK_MATCH of the reference. Each chain moves its
+# whole branch, SRAM clock pins included. The SRAM lead is set afterwards.
+proc branch_mean {net macro_pins} {
+    set times {}
+    foreach iterm [tree_sinks $net] {
+        set name [pin_name $iterm]
+        if {[dict exists $macro_pins $name]} continue
+        if {[dict exists $::arrivals clk_core slow $name]} {
+            lappend times [dict get $::arrivals clk_core slow $name]
         }
     }
-    if {$best eq ""} { return $now }
-    $clk disconnect
-    $clk connect $best
-    estimate_parasitics -placement
-    return [expr {$now - ($here - [net_clock_arrival $best])}]
+    return [list [mean $times] [llength $times]]
 }
 
-proc balance_gates {} {
+# Buffers in front of a clock pin until its arrival comes closest to the
+# target: a step is taken while more than half a step is left
+proc delay_chain {load_pins cell prefix location target} {
+    set steps 0
+    set arrival [pins_arrival $load_pins]
+    set before $arrival
+    while {$target - $arrival > 0.02 && $steps < 16} {
+        set net [get_full_name [get_nets -of_objects [sta::find_pin [lindex $load_pins 0]]]]
+        insert_buffer -buffer_cell $cell -net $net -load_pins [lmap pin $load_pins {sta::find_pin $pin}] \
+            -buffer_name ${prefix}_$steps -net_name ${prefix}_net_$steps -location $location
+        estimate_parasitics -placement
+        set before $arrival
+        set arrival [pins_arrival $load_pins]
+        incr steps
+    }
+
+    # The last buffer takes the size that lands closest to the target
+    if {$steps} {
+        set net [get_nets -of_objects [sta::find_pin [lindex $load_pins 0]]]
+        set last [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+        set best [get_name [get_lib_cells -of_objects $last]]
+        set best_error [expr {abs($target - $arrival)}]
+        foreach size {1 2 4 8 16} {
+            replace_cell $last [lindex [get_lib_cells */sg13g2_buf_$size] 0]
+            estimate_parasitics -placement
+            set error [expr {abs($target - [pins_arrival $load_pins])}]
+            if {$error < $best_error} {
+                set best sg13g2_buf_$size
+                set best_error $error
+            }
+        }
+        replace_cell $last [lindex [get_lib_cells */$best] 0]
+        estimate_parasitics -placement
+
+        # Without the last buffer the pins may come closer still
+        if {$best_error > abs($target - $before)} {
+            set last [sta::sta_to_db_inst $last]
+            set input_net [[$last findITerm A] getNet]
+            set output_net [[$last findITerm X] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] eq $last} continue
+                set load [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                $iterm disconnect
+                [$load findITerm $pin] connect $input_net
+            }
+            odb::dbInst_destroy $last
+            odb::dbNet_destroy $output_net
+            estimate_parasitics -placement
+            incr steps -1
+        }
+    }
+    return $steps
+}
+
+proc pins_arrival {names} {
+    return [mean [lmap name $names {pin_arrival $name}]]
+}
+
+proc pin_arrival {name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    return [sta::time_sta_ui [dict get $times clk_core slow]]
+}
+
+proc balance_branches {} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set macro_pins {}
     foreach inst [block_instances] {
         foreach iterm [$inst getITerms] {
@@ -191,64 +347,61 @@ proc balance_gates {} {
         }
     }
     set ::arrivals [clock_sink_arrivals]
-    set register_times {}
-    dict for {name time} [dict get $::arrivals clk_core slow] {
-        if {![dict exists $macro_pins $name]} { lappend register_times $time }
-    }
-    set reference [mean $register_times]
-    set out [open $::env(FLOW_REPORTS)/cts_gates.txt w]
-    puts $out [format "%-32s %8s %10s %10s  %s" gate sinks before_ns after_ns change]
+
+    # Branches: each gate's registers, and the free tree's
+    set gated {}
+    set branches {}
     foreach gate [clock_gates] {
-        if {[gate_clock_arrival $gate GCLK] eq ""} continue
-        set times {}
-        foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
-            set name [pin_name $iterm]
-            if {[dict exists $macro_pins $name]} continue
-            if {[dict exists $::arrivals clk_core slow $name]} {
-                lappend times [dict get $::arrivals clk_core slow $name]
-            }
-        }
-        set before [mean $times]
-        set now $before
-        set steps 0
-        lassign [$gate getLocation] x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        if {$now - $reference > $::env(CLOCK_MATCH)} {
-            set now [advance_gate $gate $now $reference]
-            set steps -1
-        }
-        while {$reference - $now > $::env(CLOCK_MATCH) && $steps >= 0 && $steps < 8} {
-            set start [gate_clock_arrival $gate GCLK]
-            set net [[$gate findITerm CLK] getNet]
-            set name [string map {\\ {} / _ . _ [ _ ] _} [$gate getName]]
-            insert_buffer -buffer_cell $::env(GATE_DELAY_CELL) -net [$net getName] \
-                -load_pins [list [sta::find_pin "[$gate getName]/CLK"]] \
-                -buffer_name ${name}_delay_$steps -net_name ${name}_delay_net_$steps -location $location
-            estimate_parasitics -placement
-            set now [expr {$now + [gate_clock_arrival $gate GCLK] - $start}]
-            incr steps
-        }
-        set action [expr {$steps < 0 ? "moved up" : "$steps buffers"}]
-        set line [format "%-32s %8d %10.3f %10.3f  %s" [$gate getName] [llength $times] $before $now $action]
-        puts $out $line
-        puts "gate $line"
+        foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] { dict set gated [pin_name $iterm] 1 }
+        lassign [branch_mean [[$gate findITerm GCLK] getNet] $macro_pins] gate_mean count
+        lappend branches [list [$gate getName] $gate $gate_mean $count]
     }
-    puts $out [format "\nclk_core registers' mean before balancing %.3f ns at slow" $reference]
+    set free {}
+    dict for {name time} [dict get $::arrivals clk_core slow] {
+        if {![dict exists $gated $name] && ![dict exists $macro_pins $name]} { lappend free $time }
+    }
+    set root [$block findInst clkbuf_regs_0_clk_core]
+    if {$root eq "NULL"} {
+        error "no root buffer of the clk_core register tree"
+    }
+    lappend branches [list "(free tree)" $root [mean $free] [llength $free]]
+    set reference [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 2}]]
+
+    set out [open $::env(FLOW_REPORTS)/cts_gates.txt w]
+    puts $out [format "%-32s %8s %10s %10s %7s" branch sinks before_ns after_ns buffers]
+    foreach branch $branches {
+        lassign $branch name inst before count
+        if {$name eq "(free tree)"} {
+            set pin "[$inst getName]/A"
+            set cell $::env(CLOCK_TRUNK_DELAY_CELL)
+        } else {
+            set pin "[$inst getName]/CLK"
+            set cell $::env(GATE_DELAY_CELL)
+        }
+        set prefix [string map {\\ {} / _ . _ [ _ ] _ ( {} ) {} " " _} $name]_delay
+        set start [pin_arrival $pin]
+        set steps [delay_chain $pin $cell $prefix [inst_location $inst] [expr {$start + $reference - $before}]]
+        set after [expr {$before + [pin_arrival $pin] - $start}]
+        set line [format "%-32s %8d %10.3f %10.3f %7d" $name $count $before $after $steps]
+        puts $out $line
+        puts "branch $line"
+    }
+    puts $out [format "\nreference: the latest branch mean, %.3f ns at slow" $reference]
     close $out
 }
-balance_gates
-puts "cts: [remove_idle_buffers] idle clock buffers removed"
+balance_branches
 detailed_placement
 estimate_parasitics -placement
 
-
 # SRAM clock lead
-# The tree builder balances each SRAM with its bank's flops. The SRAM clock
-# pins move up their branch to the net whose slow arrival lies closest to
-# SRAM_CLOCK_LEAD before the mean of the bank's flops, which eases hold at
-# the SRAM inputs and gives the read path that much more time, as long as
-# the skew over all clk_core sinks stays under CLOCK_SKEW_LIMIT.
+# The SRAM clock pins of each bank are set SRAM_CLOCK_LEAD ahead of the mean
+# of the bank's flops at slow, which eases hold at the SRAM inputs and gives
+# the read path that much more time. A branch that is late moves up to the
+# net above it that comes closest, one that is early gets buffers in front
+# of the pins. The lead stays inside CLOCK_SKEW_LIMIT, counted from the
+# latest sink.
 set lead_target $::env(SRAM_CLOCK_LEAD)
+set dbu [$block getDbUnitsPerMicron]
 set ::arrivals [clock_sink_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values [dict get $::arrivals clk_core slow]]]
 set lead_rows {}
@@ -267,11 +420,8 @@ foreach macro [block_instances] {
     while {1} {
         set driver [driver_of $net]
         set inst [$driver getInst]
-        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-            set branch [linsert $branch 0 $net]
-            break
-        }
         set branch [linsert $branch 0 $net]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} break
         set net [[$inst findITerm A] getNet]
     }
     set gate_net [lindex $branch 0]
@@ -283,38 +433,58 @@ foreach macro [block_instances] {
     }
     set flops_mean [mean $flop_times]
     set old_time [mean [lmap iterm $clock_pins {slow_arrival [pin_name $iterm]}]]
-
-    # Arrival on each net of the branch, at the input of its next buffer
-    # The lead stays inside the skew limit, counted from the latest sink
     set wanted [expr {max($flops_mean - $lead_target, $latest - $::env(CLOCK_SKEW_LIMIT) + 0.1)}]
-    set best ""
-    set best_error 0
-    set index 0
-    foreach net $branch {
-        if {$index < [llength $branch] - 1} {
-            set next [driver_of [lindex $branch [expr {$index + 1}]]]
-            set vertex [lindex [[sta::find_pin "[[$next getInst] getName]/A"] vertices] 0]
-            set time [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]]
-        } else {
-            set time $old_time
+
+    # Late: the net of the branch whose arrival at its next buffer comes closest
+    if {$old_time > $wanted + $::env(CLOCK_MATCH) / 2} {
+        set best ""
+        set best_error 0
+        set index 0
+        foreach net $branch {
+            if {$index < [llength $branch] - 1} {
+                set next [driver_of [lindex $branch [expr {$index + 1}]]]
+                set time [pin_arrival "[[$next getInst] getName]/A"]
+            } else {
+                set time $old_time
+            }
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            set error [expr {abs($time - $wanted)}]
+            if {$loads + [llength $clock_pins] <= 8 && ($best eq "" || $error < $best_error)} {
+                set best $net
+                set best_error $error
+            }
+            incr index
         }
-        set loads [expr {[llength [$net getITerms]] - 1}]
-        set error [expr {abs($time - $wanted)}]
-        if {$loads + [llength $clock_pins] <= 8 && ($best eq "" || $error < $best_error)} {
-            set best $net
-            set best_error $error
+        if {$best ne "" && $best ne [lindex $branch end]} {
+            foreach iterm $clock_pins {
+                $iterm disconnect
+                $iterm connect $best
+            }
         }
-        incr index
     }
-    if {$best ne "" && $best ne [lindex $branch end]} {
-        foreach iterm $clock_pins {
-            $iterm disconnect
-            $iterm connect $best
-        }
+
+    # Early: buffers in front of the clock pins of each net, since the
+    # builder may have put the two pins on different nets
+    set name [string map {\\ {} / _ . _ [ _ ] _} [$macro getName]]
+    # The buffers stand at the pins: at the macro's origin they would hang
+    # 350 um of wire on the last one, which route-6's estimate missed
+    set by_net {}
+    set at_pin {}
+    foreach iterm $clock_pins {
+        set net [[$iterm getNet] getName]
+        dict lappend by_net $net [pin_name $iterm]
+        lassign [$iterm getAvgXY] found x y
+        dict set at_pin $net [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set index 0
+    dict for {net pins} $by_net {
+        delay_chain $pins $::env(GATE_DELAY_CELL) ${name}_clock_${index}_delay [dict get $at_pin $net] $wanted
+        incr index
     }
     lappend lead_rows [list [$macro getName] $clock_pins $flops_mean $old_time]
 }
 puts "cts: [remove_idle_buffers] idle clock buffers removed"
+detailed_placement
 
 estimate_parasitics -placement
 set ::arrivals [clock_sink_arrivals]
@@ -372,6 +542,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_trees $::env(FLOW_REPORTS)/cts_clocks.txt
 
+# The database before timing repair, for the hold closure report
+write_db [file rootname $::env(FLOW_OUT)]_tree.odb
+
 # Constraints on the built trees
 # Port budgets follow the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
@@ -382,6 +555,8 @@ estimate_parasitics -placement
 
 # Setup, then hold with a small margin, at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+puts "cts: [isolate_scan_hops cts_scan_hop] scan hops get a buffer of their own"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

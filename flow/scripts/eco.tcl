@@ -191,6 +191,7 @@ if {"setup" in $checks} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 if {"hold" in $checks} {
+    puts "eco: [isolate_scan_hops eco_${round}_scan_hop] scan hops get a buffer of their own"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 

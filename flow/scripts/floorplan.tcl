@@ -132,22 +132,16 @@ puts [format "spine %.2f to %.2f, west band %.2f to %.2f" $west_edge $east_edge 
 # Middle bands
 # The rows between the two inner SRAMs of a column can be reached only round
 # the SRAMs' spine ends. Logic placed there drew bank nets and clock branches
-# across the macros, so the bands get a placement blockage. A strip along the
-# west edge is kept for the scan port buffers: it has a blockage of its own,
-# which the stitching stage removes once global placement is done, since
-# cells from the crowded bank channels spilt into it when it was open
-# (run clean-1) and drew long wires and slow clock leaves there.
-set strip $::env(SCAN_PORT_STRIP)
-odb::dbBlockage_create $block [um [expr {$core_lx + $strip}]] [um $band_bottom] [um $west_edge] [um $band_top]
+# across the macros, so the bands get a placement blockage.
+odb::dbBlockage_create $block [um $core_lx] [um $band_bottom] [um $west_edge] [um $band_top]
 odb::dbBlockage_create $block [um $east_edge] [um $band_bottom] [um $core_ux] [um $band_top]
-set strip_box [list [um $core_lx] [um $band_bottom] [um [expr {$core_lx + $strip}]] [um $band_top]]
-odb::dbBlockage_create $block {*}$strip_box
-odb::dbStringProperty_create $block scan_port_strip $strip_box
 
 # Pins
-# Pin groups follow the data flow: the TDC link enters on the north side lane
-# by lane, the through-bus runs straight down the east part of the spine, and
-# the result stream leaves on the south side. Scan ports use the west band.
+# Copies of the block abut west to east under the pixel array, so every pin
+# sits on the north or south edge. The TDC link enters on the north side lane
+# by lane and the through-bus runs straight down the east part of the spine.
+# The scan ports and the result stream leave on the south side, each chain's
+# input beside its output.
 proc ports_matching {pattern} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -181,28 +175,38 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
 }
 
-set north_clock [concat [ports_matching clk_core] [ports_matching clk_tdc] \
+set north_clock [concat [ports_matching clk_tdc] \
     [ports_matching rst_core_n] [ports_matching rst_tdc_n]]
 set thru_in [concat [by_bit [ports_matching thru_in_data*]] [ports_matching thru_in_valid]]
 set thru_out [concat [by_bit [ports_matching thru_out_data*]] [ports_matching thru_out_valid]]
 set south_result [concat [ports_matching rst_rd_n] [ports_matching clk_rd] \
     [ports_matching res_ready] [ports_matching res_valid] \
     [by_bit [ports_matching res_level*]] [by_bit [ports_matching res_data*]]]
-set west_scan [concat [ports_matching scan_en] [by_bit [ports_matching scan_in*]] \
-    [by_bit [ports_matching scan_out*]]]
+set south_scan [ports_matching scan_en]
+foreach scan_in [by_bit [ports_matching scan_in*]] {
+    lappend south_scan $scan_in [string map {scan_in scan_out} $scan_in]
+}
 
 set split [expr {$west_edge + $::env(PIN_THRU_SPLIT) * ($east_edge - $west_edge)}]
 set west_pin_x [format %.2f $west_edge]
 set split_x [format %.2f $split]
 set east_pin_x [format %.2f $east_edge]
 
-set_io_pin_constraint -region top:$west_pin_x-$split_x -group -order \
+# clk_core enters at the north centre of the spine, between the TDC link and
+# the through-bus, so that its farthest sinks at the ends of the lower bank
+# channels lie equally far on both sides. At the west end of the spine, where
+# route-5 had it, the east channels' far ends were 320 um further away.
+set gap [expr {$::env(PIN_CLOCK_GAP) / 2.0}]
+set clock_west [format %.2f [expr {$split - $gap}]]
+set clock_east [format %.2f [expr {$split + $gap}]]
+set_io_pin_constraint -region top:$west_pin_x-$clock_west -group -order \
     -pin_names [concat $north_clock $tdc_pins]
-set_io_pin_constraint -region top:$split_x-$east_pin_x -group -order -pin_names $thru_in
-set_io_pin_constraint -region bottom:$west_pin_x-$split_x -group -order -pin_names $south_result
+set_io_pin_constraint -region top:$clock_west-$clock_east -pin_names [ports_matching clk_core]
+set_io_pin_constraint -region top:$clock_east-$east_pin_x -group -order -pin_names $thru_in
+set scan_x [format %.2f [expr {$west_edge + $::env(PIN_SCAN_SPAN)}]]
+set_io_pin_constraint -region bottom:$west_pin_x-$scan_x -group -order -pin_names $south_scan
+set_io_pin_constraint -region bottom:$scan_x-$split_x -group -order -pin_names $south_result
 set_io_pin_constraint -region bottom:$split_x-$east_pin_x -group -order -pin_names $thru_out
-set_io_pin_constraint -region left:[format %.2f $band_bottom]-[format %.2f $band_top] \
-    -group -order -pin_names $west_scan
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
     -min_distance $::env(PIN_MIN_DISTANCE)

@@ -14,9 +14,182 @@ if {[llength [$scan_enable getITerms]] > 1} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$scan_enable getName] -buffer_name scan_en_input
 }
 
+# SRAM pin edge
+# Each bank's read-capture flops and the drivers of its SRAM inputs are held
+# at their own pins while the rest is placed, so that the SRAM nets stay
+# short without buffers. Left free, the rdata flops of some banks sat 200 um
+# from their DOUT pins (route-5), and 26 SRAM pins needed a buffer after
+# routing. A driver with more than four loads is left free.
+set block [ord::get_db_block]
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set anchored {}
+foreach macro [block_instances] {
+    set box [$macro getBBox]
+    set cells {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set partner ""
+        set loads 0
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                set partner [$other getInst]
+                incr loads
+            } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+                set partner [$other getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$partner eq "" || $loads > 4 || ([$iterm isOutputSignal] && $loads != 1)} continue
+        set master [$partner getMaster]
+        if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { dict lappend cells $partner $x }
+    }
+    dict for {inst xs} $cells {
+        set master [$inst getMaster]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}]
+        if {[$macro getOrient] eq "R0"} {
+            set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+    }
+}
+puts "sram pins: [llength $anchored] cells held at their pins"
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven \
     -pad_left 1 -pad_right 1
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
+
+# Active settings beside their readers
+# A settings register reads one wire from its pending copy and drives about
+# a hundred bin mapper pins. The placer weighs the two nets alike, so the
+# register stayed by its source, 270 um from its loads, and its fan-out tree
+# made route-5's worst path, with four buffers of 0.4 ns each. Each settings
+# register with eight loads or more, most of them outside the settings unit,
+# loses the buffers that placement gave it, moves to the centre of its loads
+# and gets a balanced tree of SETTINGS_BUFFER_CELL, eight loads to a buffer.
+proc buffer_tree {net} {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            lassign [buffer_tree [[$inst findITerm X] getNet]] more_loads more_buffers
+            lappend loads {*}$more_loads
+            lappend buffers {*}$more_buffers
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $loads $buffers]
+}
+
+# Loads cut into groups by location, across the wider side
+proc split_loads {iterms parts} {
+    if {$parts <= 1} {
+        return [list $iterms]
+    }
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend keyed [list $x $y $iterm]
+    }
+    set xs [lmap entry $keyed {lindex $entry 0}]
+    set ys [lmap entry $keyed {lindex $entry 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+    set left_parts [expr {$parts / 2}]
+    set cut [expr {[llength $keyed] * $left_parts / $parts}]
+    set left [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] {lindex $entry 2}]
+    set right [lmap entry [lrange $keyed $cut end] {lindex $entry 2}]
+    return [concat [split_loads $left $left_parts] [split_loads $right [expr {$parts - $left_parts}]]]
+}
+
+# A balanced buffer tree from a net to its loads, eight to a buffer, each
+# buffer at the centre of its group
+proc fanout_tree {net loads prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(SETTINGS_BUFFER_CELL)]
+    set level 0
+    while {[llength $loads] > 8} {
+        set inputs {}
+        set index 0
+        foreach group [split_loads $loads [expr {([llength $loads] + 7) / 8}]] {
+            set name ${prefix}_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set group_net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm X] connect $group_net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                set load [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                lassign [$load getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                [$load findITerm $pin] connect $group_net
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            lappend inputs [$buffer findITerm A]
+            incr index
+        }
+        set loads $inputs
+        incr level
+    }
+    return $level
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match settings/* $name] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    lassign [buffer_tree $net] loads buffers
+    set outside 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {![string match settings/* [string map {\\ {}} [[$iterm getInst] getName]]]} { incr outside }
+    }
+    set count [llength $loads]
+    if {$count < 8 || 2 * $outside <= $count} continue
+    foreach iterm $loads {
+        if {[$iterm getNet] eq $net} continue
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$load findITerm $pin] connect $net
+    }
+    foreach buffer $buffers {
+        set buffer_net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+    }
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    fanout_tree $net $loads [string map {/ _ . _ [ _ ] _ $ _} $name]_fanout
+    incr moved
+}
+puts "settings: $moved registers moved to their loads, with a buffer tree each"
 
 # Tie cells
 # The floorplan gave every constant load its own tie cell, mostly the RESET_B

@@ -183,6 +183,32 @@ proc split_slow_clock_leaves {prefix} {
     return $added
 }
 
+# Scan hops short of hold
+# A scan hop runs from a flop's Q, which also feeds the flop's logic, to the
+# next flop's SCD. Hold repair put its delay cells on the shared Q net, and in
+# route-6 one of 1 ns sat on a bank's s2_half ahead of 32 bits of merge logic
+# and broke setup there by 0.36 ns. Each hop that fails hold at the repair's
+# margin first gets a buffer of its own in front of SCD, so that the delay
+# cells added behind it load the scan path alone. Returns the number added.
+proc isolate_scan_hops {prefix} {
+    set added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(HOLD_SLACK_MARGIN)] {
+        set pin [get_property $path endpoint]
+        if {![string match */SCD [get_full_name $pin]]} continue
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -of_objects $net -filter "direction==input"]] < 2} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $::env(SCAN_HOP_CELL) -net [get_full_name $net] -load_pins [list $pin] \
+            -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr added
+    }
+    return $added
+}
+
 # Insertion (latest sink), mean and skew of every clock at every corner
 proc report_clock_trees {file} {
     set arrivals [clock_sink_arrivals]

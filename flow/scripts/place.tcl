@@ -15,7 +15,7 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # Setup only: hold is repaired once the clock trees are built
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

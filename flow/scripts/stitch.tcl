@@ -10,25 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
-# The strip for the scan port buffers, closed during global placement
-# (floorplan.tcl), opens now
-set strip_property [odb::dbStringProperty_find $block scan_port_strip]
-if {$strip_property eq "NULL"} {
-    error "the floorplan recorded no scan port strip"
-}
-set strip_box [$strip_property getValue]
-set opened 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $strip_box} {
-        odb::dbBlockage_destroy $blockage
-        incr opened
-    }
-}
-if {$opened != 1} {
-    error "found $opened blockages on the scan port strip, expected 1"
-}
-
 proc find_master {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
@@ -131,29 +112,39 @@ foreach name $domains {
     lappend items [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}] $weight [list group $name]]
 }
 
-# Recursive bisection into chains of equal length, across the wider side
-proc bisect {items parts} {
+# Chains of equal length, cut by angle round the scan ports
+# Every chain starts and ends at its own pair of ports on the south edge, so
+# each one takes a wedge of the die with its tip at the ports, in turn from
+# the west, as the pairs are ordered.
+proc port_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set apex_x 0.0
+set apex_y 0.0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
+        lassign [port_centre $port] x y
+        set apex_x [expr {$apex_x + $x / (2.0 * $chain_count)}]
+        set apex_y [expr {$apex_y + $y / (2.0 * $chain_count)}]
+    }
+}
+
+proc bisect_by_angle {items parts} {
     if {$parts == 1} {
         return [list $items]
     }
     set total 0
-    set xs {}
-    set ys {}
     foreach item $items {
-        lassign $item x y weight
-        incr total $weight
-        lappend xs $x
-        lappend ys $y
+        incr total [lindex $item 2]
     }
     set left_parts [expr {$parts / 2}]
     set target [expr {round(double($total) * $left_parts / $parts)}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
     set left {}
     set right {}
     set filled 0
-    foreach item [lsort -integer -index $axis $items] {
+    foreach item [lsort -real -decreasing -index 4 $items] {
         set weight [lindex $item 2]
         if {$filled + $weight <= $target} {
             lappend left $item
@@ -162,26 +153,60 @@ proc bisect {items parts} {
             lappend right $item
         }
     }
-    return [concat [bisect $left $left_parts] [bisect $right [expr {$parts - $left_parts}]]]
+    return [concat [bisect_by_angle $left $left_parts] [bisect_by_angle $right [expr {$parts - $left_parts}]]]
 }
 
-# Path through the units by nearest neighbour, from the one nearest (x, y)
+set items [lmap item $items {
+    lassign $item x y
+    list {*}$item [expr {atan2($y - $apex_y, $x - $apex_x)}]
+}]
+set parts [bisect_by_angle $items $chain_count]
+
+# Path through the units from both ends at once: the unit nearest the input
+# side and the one nearest the output side are taken in turn, and the two
+# halves meet at the far end of the wedge.
+proc nearest_index {units x y} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach unit $units {
+        set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+proc two_ended_path {units start end} {
+    lassign $start head_x head_y
+    lassign $end tail_x tail_y
+    set head {}
+    set tail {}
+    while {[llength $units]} {
+        set index [nearest_index $units $head_x $head_y]
+        set unit [lindex $units $index]
+        set units [lreplace $units $index $index]
+        lappend head $unit
+        lassign $unit head_x head_y
+        if {![llength $units]} break
+        set index [nearest_index $units $tail_x $tail_y]
+        set unit [lindex $units $index]
+        set units [lreplace $units $index $index]
+        lappend tail $unit
+        lassign $unit tail_x tail_y
+    }
+    return [concat $head [lreverse $tail]]
+}
+
 proc nearest_path {units x y} {
     set path {}
     while {[llength $units]} {
-        set best 0
-        set best_distance -1
-        set index 0
-        foreach unit $units {
-            set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        set unit [lindex $units $best]
-        set units [lreplace $units $best $best]
+        set index [nearest_index $units $x $y]
+        set unit [lindex $units $index]
+        set units [lreplace $units $index $index]
         lappend path $unit
         lassign $unit x y
     }
@@ -192,16 +217,6 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Chains, from the south: chain k runs from scan_in[k] to scan_out[k]
-set parts [bisect $items $chain_count]
-set parts [lsort -command {apply {{a b} {
-    set ya 0.0
-    foreach item $a { set ya [expr {$ya + [lindex $item 1]}] }
-    set yb 0.0
-    foreach item $b { set yb [expr {$yb + [lindex $item 1]}] }
-    expr {$ya / [llength $a] < $yb / [llength $b] ? -1 : 1}
-}}} $parts]
-
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -210,14 +225,9 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-proc port_centre {name} {
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Each chain as a list of instances. The main domain's units follow their
-# nearest neighbours from the scan input; another domain's group is walked
-# the same way and goes in where it lengthens the path least.
+# Each chain as a list of instances. The main domain's units run out from
+# the scan input and back to the scan output; another domain's group is
+# walked by nearest neighbours and goes in where it lengthens the path least.
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set main_units {}
@@ -230,8 +240,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend groups $value
         }
     }
-    lassign [port_centre scan_in\[$chain\]] x y
-    set path [nearest_path $main_units $x $y]
+    set path [two_ended_path $main_units [port_centre scan_in\[$chain\]] [port_centre scan_out\[$chain\]]]
     foreach name $groups {
         lassign [lindex $path 0] x y
         set group_path [nearest_path $units($name) $x $y]

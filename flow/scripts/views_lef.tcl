@@ -1,4 +1,4 @@
-# Abstract LEF of the final block for the chip's floorplan and router
+# Abstract LEF of the final block, before views_antenna.py adds the antenna figures
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 stage_start views_lef
