@@ -131,6 +131,9 @@ export SCAN_HOP_CELL = sg13g2_buf_1
 # limits, against the gap between the flow's extraction and sign-off's
 export ECO_DRV_MARGIN = 15
 
+# Drivers within this many percent of their capacitance limit are upsized
+export ECO_CAP_UPSIZE_MARGIN = 5
+
 # Buffer beside an SRAM pin that is still over its limit after repair_design,
 # and the SRAM's output capacitance limit at slow (its Liberty max_capacitance)
 export MACRO_PIN_BUFFER = sg13g2_buf_4

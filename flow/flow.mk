@@ -161,9 +161,10 @@ $(BUILD)/6_route.odb: $(BUILD)/route.key
 # Post-route repair on extracted parasitics, in rounds: each reads the
 # extraction of the round before, repairs and routes the changed nets again.
 # Two functional rounds (slow clock leaves, slew and capacitance, setup and
-# hold), since rerouted nets come out longer than estimated, then a hold
-# round in shift mode.
-ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_HOP_CELL ECO_DRV_MARGIN MACRO_PIN_BUFFER MACRO_OUTPUT_CAP CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
+# hold), since rerouted nets come out longer than estimated, then a round in
+# shift mode for hold, which repairs slew and capacitance again first: in
+# route-7 the shift round's hold cells left one net 0.9 fF over its limit.
+ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_HOP_CELL ECO_DRV_MARGIN ECO_CAP_UPSIZE_MARGIN MACRO_PIN_BUFFER MACRO_OUTPUT_CAP CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
 	GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # $(1) round, $(2) input database's stem, $(3) mode, $(4) repairs
@@ -186,7 +187,7 @@ endef
 
 $(eval $(call eco_round,func1,6_route,func,clock design setup hold))
 $(eval $(call eco_round,func2,6_eco_func1,func,clock design setup hold))
-$(eval $(call eco_round,shift,6_eco_func2,shift,hold))
+$(eval $(call eco_round,shift,6_eco_func2,shift,design hold))
 
 # Antenna repair, fill, final database, DEF and netlist, routed reports
 FINISH_SETTINGS = DIODE_CELL ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER

@@ -86,3 +86,20 @@ modes = ["func"]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# hand-off views: make views writes them, make -f flow/flow.mk views-update renews the committed copies
+[[rebuilt]]
+committed = "views/hist_engine.lef"
+built = "build/views/hist_engine.lef"
+
+[[rebuilt]]
+committed = "views/hist_engine_*.lib"
+built = "build/views/hist_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/hist_engine.*.sdc"
+built = "build/views/hist_engine.*.sdc"
+
+[[rebuilt]]
+committed = "views/hist_engine_pins.rst"
+built = "build/views/hist_engine_pins.rst"

@@ -137,30 +137,46 @@ proc buffer_macro_violators {prefix} {
     return $added
 }
 
-# Drivers still over their capacitance limit
+# Drivers at their capacitance limit
 # On a few nets repair_design finds the extracted load over the limit but,
-# estimating the net afresh, inserts nothing. Each such standard-cell driver
-# takes the next drive strength of its own function.
-proc upsize_cap_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set over {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-            dict set over $name 1
+# estimating the net afresh, inserts nothing. Each standard-cell driver whose
+# load at slow is over, or within ECO_CAP_UPSIZE_MARGIN percent of, its
+# Liberty limit takes the next drive strength of its own function. The
+# margin covers the antenna repair after these rounds: in route-7 it left a
+# buf_1 that the rounds had at 300 fF 0.9 fF over its 300 fF limit.
+proc output_cap_limits {} {
+    set limits {}
+    set cell ""
+    set file [open [lindex $::env(SLOW_LIB_FILES) 0]]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([\w]+)"?\s*\)} $line -> name]} {
+            set cell $name
+        } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            if {![dict exists $limits $cell] || $limit < [dict get $limits $cell]} {
+                dict set limits $cell $limit
+            }
         }
     }
+    close $file
+    return $limits
+}
+
+proc upsize_cap_violators {} {
+    set limits [output_cap_limits]
+    set scene [sta::find_scene slow]
+    set share [expr {1.0 - $::env(ECO_CAP_UPSIZE_MARGIN) / 100.0}]
     set dont_use $::env(DONT_USE_CELLS)
     set resized 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} continue
+        if {![dict exists $limits $master]} continue
         set driven ""
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {[dict exists $over [get_full_name $pin]]} { set driven [get_cells -of_objects $pin] }
+            set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e12}]
+            if {$load > $share * [dict get $limits $master]} { set driven [get_cells -of_objects $pin] }
         }
         if {$driven eq ""} continue
         foreach bigger {2 4 8 16} {
@@ -185,7 +201,7 @@ if {"clock" in $checks} {
 if {"design" in $checks} {
     repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN) -verbose
     puts "eco: [buffer_macro_violators eco_${round}_sram] buffers at SRAM pins"
-    puts "eco: [upsize_cap_violators] drivers over their capacitance limit upsized"
+    puts "eco: [upsize_cap_violators] drivers at their capacitance limit upsized"
 }
 if {"setup" in $checks} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
