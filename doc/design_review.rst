@@ -5,10 +5,12 @@ hist_engine design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Rows 1 to 9 are the faults that review showed. The
-fixed plan was reviewed again and rows R1 to R4 are the cases found then. Every
-fix below is in the plan. Tests are runs of ``tb/hist_engine_tb.sv`` selected
-with ``+test=NAME``, all passing in the sign-off bench. A cover marked planned
-does not exist yet.
+fixed plan was reviewed again and rows R1 to R4 are the cases found then. Rows
+C1 to C5 come from reading the worst paths, clock tree, placement and hold-fix
+table of the signed-off layout of run route-5. Every fix below is in the plan
+or in the flow. Tests are runs of ``tb/hist_engine_tb.sv`` selected
+with ``+test=NAME``, all passing in the sign-off bench. Every row names the
+test or run that covers it now.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ does not exist yet.
      - Every run checks after each edge that ``res_level`` is never above the
        records still to come, with stalling readers in ``thresholds``, ``wall``
        and ``random``. Sign-off timing of the ``res_ready`` and ``res_level``
-       budgets: placed with ideal clocks (run place-outline), routed (planned).
+       budgets: placed with ideal clocks (run place-outline), and routed with
+       extracted parasitics in every mode and corner (run route-7).
    * - 2
      - Markers take lane slots, so over a whole pass at most 3,993 timestamps
        per 1,000 cycles arrive at a 144-cycle laser period, fewer with fill,
@@ -88,9 +91,8 @@ does not exist yet.
      - Every clk_core and clk_rd crossing is listed with
        ``set_max_delay -ignore_clock_latency 6.9`` and
        ``set_false_path -hold``. Reset ports are bounded too.
-     - Sign-off crossings (passes on the stitched placement) and constrained
-       (passes in the early run on the placed database); the routed run is
-       planned. ``random``, last record and trailer back to back with a slow
+     - Sign-off crossings and constrained on the routed database of run
+       route-7. ``random``, last record and trailer back to back with a slow
        reader.
    * - 8
      - A wall at one coarse range sends every pixel's hits to one bank. With
@@ -109,7 +111,7 @@ does not exist yet.
      - Own scan shift simulation of the routed netlist (``make
        check-scan-shift``): a pattern through all eight chains with the resets
        released, with all three raw resets low, and with each raw reset low
-       alone. All five pass on the clean-1 netlist. On the small bad case the
+       alone. All five pass on the route-7 netlist. On the small bad case the
        run with ``rst_tdc_n`` alone low finds the broken chain that the runs
        with the other resets alone low pass.
    * - R1
@@ -155,6 +157,62 @@ does not exist yet.
        ``res_valid`` and leaves the read pointer alone.
      - ``reset_core`` with a record held on the port, then taken: the FIFO is
        empty and ``res_level`` 0 afterwards.
+   * - C1
+     - The 17 scan pins sat on the west edge. Copies abut west to east, so
+       the chip could not reach ``scan_en``, ``scan_in`` or ``scan_out`` of
+       the inner copies.
+     - high
+     - Scan pins on the south edge west of the result stream, ``scan_in[k]``
+       beside ``scan_out[k]``. The chains are cut into wedges with their tips
+       at the pins and run out and back, so each starts and ends at its pair.
+     - Floorplan check (CI) item ``pin_short_edge``: fails on the bad case
+       and on route-5's placed database, passes on route-7. Scan shift
+       simulation of route-7's netlist.
+   * - C2
+     - Eight buf_16 (0.98 ns at slow) stood ahead of the whole clk_core
+       register tree and took the insertion to 2.551 ns of the 2.7 ns limit.
+       The tree builder's latency balancing put them there to match the bank
+       gates' branches, which were 0.85 ns deeper than the free tree.
+     - medium
+     - The builder's delay chains are removed. Each bank gate drives one
+       buf_16 beside it, a gate at the end of a slow leaf gets a buffer in
+       front, clock buffers stand 200 um apart, the scan unit's gate is cloned
+       into four, ``clk_core`` enters at the north centre, and every branch is
+       balanced to the latest one from measured arrivals.
+     - Own clock check on route-7 (``make check-clocks``), figures in the
+       route-7 record.
+   * - C3
+     - The worst setup path of route-5 ran from ``settings/acc_pixel[7]``
+       through four placement buffers (1.5 ns) into the bin mapper. The
+       register sat 270 um from its 93 loads, by the source of its one input.
+     - medium
+     - After global placement each settings register that mostly feeds other
+       units moves to the centre of its loads and gets a balanced buffer tree,
+       eight loads to a buffer. No RTL change.
+     - Route-7, flow's final timing at slow: the worst mapper endpoint
+       holds +0.112 ns (route-5: +0.078 ns as the block's worst path). The
+       block's worst path moved into the bank merge logic (+0.044 ns at
+       sign-off), so the aim of +0.20 ns was missed (route-7 record).
+   * - C4
+     - Some banks' ``rdata`` flops sat 200 um from their ``DOUT`` pins, and
+       the repair after routing buffered 26 SRAM pins whose load came within
+       15% of the 64 fF limit.
+     - medium
+     - The read-capture flops and the drivers of the SRAM inputs are held at
+       their pins during global placement. The channel height was checked
+       again on measured densities and kept (plan, section Macros and
+       channels).
+     - Placed route-7: SRAM pin to cell 19.6 um on average, at most 66 um.
+       Repair rounds of route-7 (``eco_rounds.txt`` in its record).
+   * - C5
+     - The hold-fix check put 64% of route-5's hold-fix area under "other", so
+       the hold closure could not be told by cause.
+     - low
+     - Classes by path: TDC ports, through-bus, rate converter,
+       synchronisers, SRAM inputs and outputs, scan hops and lockup latches,
+       same-clock paths by unit. The check fails above 10% unnamed.
+     - ``make check-holdfix`` on route-7 and its bad case
+       (``make check-holdfix-bad``), and the hold closure report.
 
 The first review also found that the SRAM input pins need one or two delay
 cells each rather than one, up to 13,600 um2 on 416 pins, which is inside the

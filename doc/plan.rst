@@ -893,10 +893,52 @@ bank took 19,900 to 20,100 um2. Inside the halos the channel keeps 28 rows
 (105.84 um), which the same 43,600 um2 would fill to about 59%. The bank queues
 sit in the spine at the channel's mouth.
 
+The channel height was checked again on the built layouts, counting the
+cells whose centre lies in each channel against the rows inside the halos.
+
+.. list-table:: Cell density by region (cell area over the free rows)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - region
+     - route-5, placed
+     - route-5, routed
+     - route-7, placed
+   * - upper channel, west and east
+     - 51.6%, 52.1%
+     - 58.8%, 59.6%
+     - 50.0%, 52.1%
+   * - lower channel, west and east
+     - 48.7%, 50.6%
+     - 54.4%, 57.3%
+     - 51.7%, 48.5%
+   * - spine
+     - 56.0%
+     - 59.2%
+     - 55.8%
+
+The channels are no denser than the spine at any stage, global routing had no
+overflow at their mouths, and the SRAM interface cells now sit along the pin
+edges (section SRAM pin edge below). A taller channel would only lower a
+density that is already below the spine's, so the height stays at 125 um and
+the inner macros stay where they are. The middle band keeps its blockage.
+
+SRAM pin edge
+~~~~~~~~~~~~~
+
+Each bank's read-capture flops (``rdata``) and the cells that drive its SRAM
+inputs (``wdata1``, the address and enable logic) are held at their own pins
+during global placement, one row outside the halo, and legalised from there.
+Left to the placer, the ``rdata`` flops of some banks sat 200 um from their
+``DOUT`` pins and 26 SRAM pins needed a buffer after routing. With the pins
+held, the distance from an SRAM pin to the cell that drives or reads it is
+19.6 um on average and at most 66 um (a tie cell), against 41.4 um and 508 um
+before (placed databases of route-7 and route-5).
+
 Between RAM1 and RAM2 (and RAM5 and RAM6) the taller core leaves a band from
 y = 412.91 to 892.08 um, which is 479 um high and holds 121 rows between the
-halos. The band runs across the full core width. It is placement area for the
-spine logic that spreads out, and the scan pins sit on its west edge.
+halos. Outside the spine the band is blocked for placement, because cells
+placed there drew bank nets and clock branches across the macros.
 
 Spine
 -----
@@ -927,15 +969,17 @@ to Metal4.
    | RAM3 MX, pins up     |  result_fifo, clk_rd,  | RAM7 MX           |
    |                      |  thru_pipe             |                   |
    +-------------------------------------------------------------------+
-     west: scan_* on the band     south: res_*, clk_rd, rst_rd_n  |  thru_out_*
+     south: scan_*, then res_*, clk_rd, rst_rd_n  |  thru_out_*
 
 Pins
 ----
 
-Each group of pins is kept together in the order listed, and buses are ordered
-from bit 0 up. The spine between the halos is split at its middle
-(x = 1,048.38 um) into a west half for the clocks, the TDC link and the result
-stream and an east half for the through-bus.
+Four copies of the block abut west to east under the array, so the west and
+east edges carry no pin at all. Each group of pins is kept together in the
+order listed, and buses are ordered from bit 0 up. The spine between the halos
+is split at its middle (x = 1,048.38 um) into a west half for the clocks, the
+TDC link, the scan ports and the result stream and an east half for the
+through-bus.
 
 .. list-table::
    :header-rows: 1
@@ -956,24 +1000,29 @@ stream and an east half for the through-bus.
      - 129
      - east half of the spine
    * - south
+     - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` side by side
+       from chain 0
+     - 17
+     - first 40 um of the west half of the spine
+   * - south
      - ``rst_rd_n``, ``clk_rd``, ``res_ready``, ``res_valid``, ``res_level``,
        ``res_data``
      - 72
-     - west half of the spine
+     - rest of the west half of the spine
    * - south
      - ``thru_out_data``, ``thru_out_valid``
      - 129
      - east half of the spine, under ``thru_in_*``
-   * - west
-     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 17
-     - on the middle band
 
-North and south pins are on Metal2 at least two tracks (0.96 um) apart, so
-the 156 pins of the west half take about 150 um of its 325 um and the
-through-bus about 124 um. West pins are on Metal3. Signals are routed on
-Metal2 to Metal5, the supply grid goes up to TopMetal1, and TopMetal2 belongs
-to the chip.
+Pins are on Metal2 at least two tracks (0.96 um) apart, so the 156 pins of
+the north west half take about 150 um of its 325 um and the through-bus about
+124 um. Signals are routed on Metal2 to Metal5, the supply grid goes up to
+TopMetal1, and TopMetal2 belongs to the chip.
+
+Each scan chain starts and ends at its own pair of pins. The stitching step
+cuts the flops into eight wedges of equal length with their tips at the scan
+pins, chain 0 the westmost, and each chain runs out from ``scan_in[k]`` to
+the far end of its wedge and back to ``scan_out[k]``.
 
 
 Clock trees
@@ -1006,20 +1055,25 @@ sampled on the same edge that launches it. The port budgets count from the mean
 clock arrival at the port registers, so every port register of a clock sits on
 a few leaf buffers close to its pins.
 
-As built (``flow/scripts/cts.tcl``), the trees differ from this table in two
-ways. No trunk is placed by hand: OpenROAD's tree builder makes each tree from
-the port, with each clock gate moved first to the centre of its registers, so
-that the gated tree starts there. Its balance between gated and free branches
-was coarse, so the stage then delays each gated branch that runs ahead of
-clk_core's mean by buffers in front of its gate, and moves a gate that runs
-behind up the tree. And clk_rd is delayed at its root like clk_tdc, to within
-0.1 ns of clk_core's mean: in shift mode one test clock drives all three
-trees, and the 1.4 ns between clk_rd's compact tree and clk_core's gave hold
-and port-skew misses in the route-2 run. In route-5 the longest clk_core
-insertion is 2.551 ns at slow, the skew over every sink 0.472 ns and the SRAM
-lead 0.14 to 0.17 ns, which the skew limit holds below the 0.2 ns aimed at
-here.
-
+As built (``flow/scripts/cts.tcl``), no trunk is placed by hand. OpenROAD's
+tree builder makes each tree from the port, after each clock gate has moved to
+the centre of its registers and the scan unit's gate, which fed 1,008
+registers across the spine, has been cloned into four gates of about 250. The
+builder then pads every branch to its deepest one with chains of buf_16. In
+route-5 that put eight of them (0.98 ns at slow) ahead of the whole register
+tree, to match the bank branches, which start behind the builder's own tree
+of gates and a size-1 clock gate. The stage removes those chains and balances
+the branches itself from measured arrivals: each bank gate drives one buf_16
+beside it, a gate at the end of a slow leaf gets a buffer in front, and the
+free tree and every gated branch that runs ahead of the latest branch get
+buffers in front of their root or gate, the last one sized to land closest.
+``clk_core`` enters at the north centre of the spine, so that the far ends of
+the west and east lower channels lie equally far from it. The SRAM clock pins
+then get their lead, and clk_tdc and clk_rd are delayed at their roots to
+clk_core's mean (clk_rd for shift mode, where one test clock drives all three
+trees). Route-7 gives clk_core an insertion of 2.357 ns at slow, a skew of
+0.458 ns over every sink and SRAM leads of 0.088 to 0.173 ns, where the leads
+are held back so that the SRAM pins stay within 0.4 ns of the latest sink.
 
 Power grid
 ==========

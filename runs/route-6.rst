@@ -1,5 +1,5 @@
 Sixth routed block (route-6): closure fixes, setup and clock skew missed
-=======================================================================
+========================================================================
 
 route-6 is the first full build with the fixes for route-5's findings: scan
 pins on the south edge and chains stitched out and back from them, the SRAM

@@ -139,3 +139,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 670,205 (54%)
      - :doc:`route-6`
+   * - route-7
+     - 2026-12-24
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.044 (clk_core)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 672,941 (54.1%)
+     - :doc:`route-7`
