@@ -14,8 +14,10 @@ budget).
 
 We remove most of the hold risk where it starts, in the clock trees, the
 constraints and the RTL, and let the flow's hold repair add delay cells only
-for what is left. Every figure below is from run route-5 unless another run is
-named.
+for what is left. Every figure below is from run route-7 unless another run is
+named. In route-7 the worst final hold slack is +0.030 ns at fast, +0.054 ns
+at typical and +0.084 ns at slow. It is the same in ``func`` and ``shift`` and
+equals sign-off's at each corner.
 
 
 Path classes
@@ -71,9 +73,11 @@ the registers and ports next to it.
 
 Note that a class holds the endpoints where it binds. In ``func`` the link
 words are not the worst hold paths into the holding register, because their
-check has moved back a cycle, so the register's 152 bits count under
-``same:converter`` there and only the phase sampler counts under
-``rate_conv``. In ``shift`` all 153 count under ``rate_conv``.
+check has moved back a cycle, so the register's bits count under
+``same:converter`` there. ``rate_conv`` then holds the phase sampler, and in
+route-7 one more endpoint before repair. In ``shift`` the link words count
+under ``rate_conv``, which has 154 endpoints before repair and 146 to 150 at
+the end, depending on the corner.
 
 The own check ``make check-holdfix`` prints the hold-fix cells by class and
 fails when they take more than 8% of the standard-cell area, or when more than
@@ -83,31 +87,117 @@ fails when they take more than 8% of the standard-cell area, or when more than
 Measures at the cause
 =====================
 
+Clock trees
+-----------
+
+The clock-tree stage works at slow on parasitics estimated from placement, and
+most of the skew that hold repair would otherwise pay for is taken out there.
+The tree builder pads every branch to its deepest one by its own estimate,
+with chains of buffers in front of the free tree and of the bank branches. The
+stage removes these chains and balances the branches itself. In route-7 it
+removed 63 delay buffers (the builder reported 64).
+
+The scan unit's clock gate feeds 1,008 registers, so it is cloned into four
+gates of 252 registers (``CLOCK_GATE_MAX_SINKS`` is 256), each placed among
+its own registers. A clock gate is a size-1 cell, so each of the eight bank
+gates drives an ``sg13g2_buf_16`` placed beside it. A gate whose input edge is
+slower than ``CLOCK_SLEW_SLOW`` (0.18 ns) gets an ``sg13g2_buf_8`` in front of
+it, which in route-7 meant the eight bank gates and two of the scan gate's
+copies.
+
+Every clk_core branch is then balanced to the latest branch mean. The free
+tree gets ``sg13g2_buf_16`` in front of its root and each early gate gets
+``sg13g2_buf_2`` in front of it, the last one sized to fit, until the branch
+mean lies within ``CLOCK_MATCH`` (0.1 ns) of the reference. In route-7 the
+reference was bank[4]'s branch at 2.297 ns.
+
+.. list-table:: Branch balancing at slow, route-7 (ns)
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - branch
+     - registers
+     - before
+     - after
+     - buffers
+   * - free tree
+     - 2,300
+     - 1.643
+     - 2.251
+     - 5
+   * - scan gate and its three copies
+     - 252 each
+     - 1.794 to 2.137
+     - 2.252 to 2.294
+     - 13
+   * - eight bank gates
+     - 198 each
+     - 2.141 to 2.297
+     - 2.257 to 2.336
+     - 5
+
+At the end of the stage clk_core arrives at slow between 1.992 and 2.382 ns,
+a skew of 0.389 ns. On the final database the own clock check measures
+0.458 ns at slow, against a limit of 0.5 ns.
+
 SRAM inputs
 -----------
 
 The SRAM's input hold time is longer than a flop's clock-to-Q (0.28 to 0.50 ns
 at fast, see the plan, section Hold-fix budget), so its driven pins (addresses,
-enables and write data) are the block's first hold risk. The clock-tree stage
-moves each SRAM's clock pins up their branch to the net whose slow arrival lies
-closest to ``SRAM_CLOCK_LEAD`` (0.2 ns) ahead of the mean of the bank's
-registers. The SRAM then samples its inputs before the bank's flops change
-them, and the read path gains the same time for setup (the plan, section SRAM
-read path). The lead must keep the skew over all clk_core sinks under
-``CLOCK_SKEW_LIMIT`` (0.5 ns), which held it to 0.15 to 0.17 ns at slow in
-route-5 as the tree was built, or 0.08 ns on average at fast.
+enables and write data) are the block's first hold risk. After balancing, the
+clock-tree stage sets each SRAM's clock pins ``SRAM_CLOCK_LEAD`` (0.2 ns) ahead
+of the mean of the bank's gated registers at slow. The SRAM then samples its
+inputs before the bank's flops change them, and the read path gains the same
+time for setup (the plan, section SRAM read path).
 
-Before repair, 66 of the 400 timed SRAM input pins failed at fast, the worst by
-0.141 ns on a write address pin. Repair put 98 delay cells there, 64 on
-``B_ADDR`` and 34 on ``B_DIN``. The worst SRAM pin ends at +0.031 ns, which is
-the block's worst hold slack and equals sign-off's.
+An SRAM whose clock comes too late has its clock pins moved up the branch to
+the net that comes closest. One that comes too early gets a chain of
+``sg13g2_buf_2`` on each of its clock nets, the last one sized to fit. The
+buffers are placed at the SRAM clock pins, because at the macro's origin they
+would hang about 350 um of wire on the last one, which the estimate missed in
+route-6. The target is capped so that no SRAM pin arrives more than 0.4 ns
+before the latest clk_core sink, which keeps the skew under
+``CLOCK_SKEW_LIMIT`` (0.5 ns) with 0.1 ns to spare.
+
+In route-7 every SRAM came out of the tree early, 0.455 to 0.580 ns ahead of
+its bank's registers, and got 52 buffers in all (three or four on each of the
+sixteen clock nets). The cap, 0.4 ns before the latest sink (2.382 ns at the
+end of the stage), lay near 1.98 ns and below every SRAM's target, so it did
+not bind at the clock stage.
+
+.. list-table:: SRAM clock lead, route-7
+   :header-rows: 1
+   :widths: 70 30
+
+   * - measure
+     - lead (ns)
+   * - clock-tree stage, slow, each SRAM
+     - 0.147 to 0.181
+   * - final database, slow, each of the 16 clock pins (own clock check)
+     - 0.088 to 0.173
+   * - before repair, fast, mean of eight
+     - +0.092
+   * - final database, fast, mean of eight
+     - +0.071
+
+The least lead on the final database is at ``bank[6]``'s ``B_CLK``.
+
+Before repair, 65 of the 400 timed SRAM input pins failed at fast, the worst by
+0.159 ns on a write address pin (``bank[7]``, ``B_ADDR[0]``). Repair put 146
+delay cells on these paths, 64 into ``B_ADDR``, 80 into ``B_DIN`` and one each
+into ``B_WEN`` and ``A_REN``. The clock-tree stage added 83 of them, the
+repair after global routing 7 and the repair rounds after routing 56. The
+worst SRAM pin ends at +0.030 ns (``bank[6]``, ``B_DIN[19]``), which is the
+block's worst hold slack at fast in both modes.
 
 SRAM outputs
 ------------
 
 ``A_DOUT`` goes straight into ``rdata`` and no delay cell may go on that path.
-The SRAM's clock-to-``DOUT`` covers hold with room to spare, with +1.70 ns at
-fast before repair. The lead takes 0.08 ns of that, which this path can afford.
+The SRAM's clock-to-``DOUT`` covers hold with room to spare, with +1.714 ns at
+fast before repair. The lead takes 0.09 ns of that at fast, which this path
+can afford.
 
 TDC link into the rate converter
 --------------------------------
@@ -115,11 +205,12 @@ TDC link into the rate converter
 The link word crosses from clk_tdc to clk_core on edges that coincide, and two
 measures keep this crossing free of hold cells.
 
-The clock-tree stage delays clk_tdc at its port with delay cells until the
-tree's mean slow arrival lies within ``CLOCK_MATCH`` (0.1 ns) of clk_core's.
-In route-5 the clk_tdc tree came out 1.860 ns ahead, and three
-``sg13g2_dlygate4sd3_1`` brought it to 0.080 ns ahead at slow. At fast the same
-cells give 0.83 ns and leave clk_tdc 0.117 ns ahead.
+The clock-tree stage delays clk_tdc at its port until the tree's mean slow
+arrival lies within ``CLOCK_MATCH`` (0.1 ns) of clk_core's. Delay cells take
+the coarse steps and buffers the last ones. In route-7 the clk_tdc tree came
+out 1.673 ns ahead, and two ``sg13g2_dlygate4sd3_1`` and four
+``sg13g2_buf_4`` brought it to 0.057 ns ahead at slow. At fast the same cells
+give 0.777 ns and leave clk_tdc 0.129 ns ahead.
 
 The holding register in ``rate_conv`` loads only at the clk_core edge in the
 middle of a clk_tdc cycle, never at the edge where ``link_rx`` launches. The
@@ -129,9 +220,10 @@ functional SDC therefore moves the hold check from ``link/lane_*`` into
 in every testbench run that the link phase has not moved at the edge that
 loaded the register, which is what makes the multicycle true. The phase flop
 into its sampler keeps its real same-edge check, and it is the class's worst
-path in ``func`` (+0.099 ns before repair at fast). In ``shift`` there is no
-multicycle and all 153 endpoints keep a same-edge check, which the root delay
-alone covers (+0.045 ns before repair).
+path in ``func`` (+0.060 ns before repair at fast). The repair after global
+routing gave it one delay cell, and it ends at +0.393 ns. In ``shift`` there is
+no multicycle and every endpoint of the class keeps a same-edge check, which
+the root delay alone covers (+0.038 ns before repair, +0.163 ns at the end).
 
 TDC input ports
 ---------------
@@ -145,11 +237,12 @@ held 4 ns.
 Through-bus
 -----------
 
-``thru_in_*`` may change right at the clk_rd edge, and its stage one sits at
-the south end of the spine, 1.2 mm of wire from the north pins, which covers
-hold. The class binds at the ``thru_out_*`` ports, which hold for 0 ns after
-clk_rd's mean arrival. They had +0.092 ns at fast before repair and got no
-cells.
+``thru_in_*`` may change right at the clk_rd edge. In route-7 its stage one is
+placed in the southern third of the die, 0.9 to 1.3 mm south of the north
+pins, and that wire covers hold. In ``func`` the class binds inside the bus,
+from stage one to the output stage, with +0.156 ns at fast before repair. In
+``shift`` it binds at the ``thru_out_*`` ports, which hold for 0 ns after
+clk_rd's mean arrival, with +0.095 ns. The class got no cells.
 
 FIFO and reset synchronisers
 ----------------------------
@@ -161,31 +254,41 @@ into ``res_data``. Each raw reset is bounded the same way into the first stage
 of its own ``reset_sync``. A hold check between asynchronous clocks means
 nothing, and these bounds keep repair from padding the crossings. What is left
 in ``func`` are the paths from stage one to stage two inside each synchroniser,
-with +0.147 ns before repair.
+with +0.163 ns before repair.
 
 In ``shift`` the one test clock makes the crossings synchronous, and the shift
 SDC keeps their hold checks (only the raw resets stay cut). There the measure is
 clk_rd's root delay, which the clock-tree stage sets like clk_tdc's, to within
-0.1 ns of clk_core's mean at slow. In route-5 clk_rd came out 1.433 ns ahead,
-and two delay cells and two ``sg13g2_buf_4`` brought it to 0.057 ns (0.69 ns of
-root delay at fast). The crossings then hold by +0.052 ns before repair and end
-at +0.043 ns.
+0.1 ns of clk_core's mean at slow. In route-7 clk_rd came out 1.498 ns ahead,
+and two delay cells and three ``sg13g2_buf_4`` brought it to 0.004 ns
+(0.730 ns of root delay at fast). The crossings then hold by +0.039 ns before
+repair and end at +0.049 ns.
 
 Scan hops between clocks
 ------------------------
 
 A chain passes from one clock domain to another only through a lockup latch
 (``sg13g2_dllrq_1``) clocked by the launching domain, which gives the hop half
-a shift cycle of hold margin. In route-5 chain 2 runs clk_core, clk_rd,
-clk_core and chain 5 runs clk_core, clk_tdc, clk_core, so the block has four
-latches. In ``func`` the paths from the latches are bounded and cut for hold
-like the FIFO crossings. In ``shift`` the class's 24 endpoints hold by
-+0.118 ns before repair.
+a shift cycle of hold margin. Each of the eight chains starts and ends at its
+own pair of ports on the south edge and runs out from ``scan_in`` into its
+wedge of the die and back to ``scan_out``. Another domain's flops go into a
+chain as one group, where they lengthen it least. In route-7 chain 2 runs
+clk_core, clk_tdc, clk_core and chain 6 runs clk_core, clk_rd, clk_core, so
+the block has four latches. In ``func`` the paths from the latches are bounded
+and cut for hold like the FIFO crossings. In ``shift`` the class's 24
+endpoints hold by +0.131 ns before repair.
 
-The class's five cells (82 um2) sit on ``scan_in`` ports and come from
+The class's eleven cells (180 um2) sit on the scan ports and come from
 ``func``, where the functional SDC times the scan ports as clk_core ports with
-a minimum input delay of 0. In ``shift``, where these paths carry data,
-``scan_in`` has a minimum input delay of 4 ns and needs no cell.
+minimum input and output delays of 0. The chains begin and end close to their
+ports (chains 1 to 7 at ``fifo/storage`` flops within 0.1 mm of them), so the
+port wires add little delay. Eight cells sit on the ``scan_in`` ports, one per
+chain, added at the clock-tree stage, where the worst port path held
++0.014 ns, under the repair's 0.03 ns margin. Three sit on ``scan_out[1]``,
+``scan_out[2]`` and ``scan_out[5]`` and came from the repairs after global
+routing. In ``shift``, ``scan_in`` has a minimum input delay of 4 ns and needs
+no cell. ``scan_out`` keeps 0 ns there and ends at +0.090 ns, against
++0.031 ns in ``func``.
 
 Scan hops within one clock
 --------------------------
@@ -195,48 +298,65 @@ it, so any hop whose capturing flop is clocked later than its launching flop
 needs a delay cell. The kit's scan flops check hold at SCD whatever
 ``scan_en`` is, so these hops are timed in ``func`` too. The chains keep each
 domain's flops together but still pass from the free part of the clk_core tree
-into the gated branches of the scan unit and the banks. The clock-tree stage
-balances each gated branch to within ``CLOCK_MATCH`` of clk_core's mean, which
-leaves these hops only the residual skew.
+into the gated branches of the scan unit and the banks. Balancing every branch
+to the latest one leaves these hops only the residual skew.
 
-Before repair, 24 of 5,386 hops failed at fast, the worst by 0.088 ns, and
-repair added 71 cells (1,159 um2). Most sit on hops into a gated branch.
+The Q net of a scan flop usually feeds the flop's logic as well. In route-6
+hold repair put a 1 ns delay cell on such a shared net, a bank's ``s2_half``
+ahead of 32 bits of merge logic, and broke setup there by 0.36 ns. Before hold
+repair at the clock-tree stage and in every repair round after routing, each
+hop that fails hold at the repair's margin on a shared net therefore gets an
+``sg13g2_buf_1`` of its own in front of SCD (``SCAN_HOP_CELL``). The delay
+cells then go between the shared net and that buffer and load the scan path
+alone. In route-7 the clock-tree stage isolated 58 hops and the three repair
+rounds after routing found none to isolate.
 
-.. list-table:: Hold-fix cells on scan hops within clk_core, by unit
+Before repair, 33 of 5,386 hops failed at fast, the worst by 0.159 ns, and
+repair added 58 delay cells (947 um2). Of these, 34 drive an isolation buffer
+and 23 drive their SCD pin alone. The 23 come from the hold repair after global
+routing, which has no isolation step. One cell, at the clock-tree stage on
+``xbar/bank[1].slots[9]``, drives a gate of ``bank[1].update`` as well as its
+isolation buffer. Every one of the 58 captures in the scan unit or a bank,
+whose clocks pass through clock gates.
+
+.. list-table:: Hold-fix cells on scan hops within clk_core by unit, route-7
    :header-rows: 1
    :widths: 60 40
 
    * - launching unit to capturing unit
      - cells
-   * - ``xbar`` to ``scan``
-     - 24
    * - ``xbar`` to ``bank[k].update``
-     - 12
-   * - ``fifo`` to ``scan``
-     - 9
+     - 20
    * - ``settings`` to ``bank[k].update``
-     - 8
+     - 11
+   * - ``xbar`` to ``scan``
+     - 9
+   * - ``bank[k].update`` to a neighbouring bank (2 and 3 to 1, 7 to 6)
+     - 9
+   * - ``fifo`` to ``scan``
+     - 5
    * - others
-     - 18
+     - 4
 
 Same clock within a unit
 ------------------------
 
 Paths inside one clock rely on the tree's skew. Only the bank pipelines needed
-cells, six on the paths from the crossbar's queue slots into the first
-pipeline stage (``s1_early``, ``s1_half``, ``s1_write``), which sit behind the
-bank's clock gate. The worst failed by 0.043 ns before repair.
+cells, seven on the paths from the crossbar's queue slots (``slots[8]`` and
+``slots[9]``) into the first pipeline stage (``s1_early``, ``s1_half``,
+``s1_write``), which sit behind the bank's clock gate. Four endpoints failed
+before repair, the worst by 0.057 ns, and the class ends at +0.043 ns at fast.
 
 
 Hold-fix cells against the budget
 =================================
 
 The plan set the budget by source from the placed design, 8% of 624,000 um2.
-Route-5 used 180 cells and 2,939 um2, which is 0.44% of its 667,788 um2 of
-standard cells against a limit of 53,423 um2, and none of that area is
-unnamed.
+Route-7 used 223 cells and 3,642 um2, all ``sg13g2_dlygate4sd3_1``. That is
+0.54% of its 668,543 um2 of standard cells against a limit of 53,483 um2, and
+none of that area is unnamed.
 
-.. list-table:: Hold-fix area against the plan's budget, route-5
+.. list-table:: Hold-fix area against the plan's budget, route-7
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -246,31 +366,38 @@ unnamed.
      - area (um2)
    * - SRAM pins (``sram_in``)
      - 13,600
-     - 98
-     - 1,600
+     - 146
+     - 2,384
    * - crossings (``rate_conv``, ``synchronisers``)
      - 2,000
-     - 0
-     - 0
+     - 1
+     - 16
    * - scan hops (``scan_lockup``, ``scan_chain``)
      - 3,000
-     - 76
-     - 1,241
+     - 69
+     - 1,127
    * - through-bus (``thru_bus``)
      - 2,000
      - 0
      - 0
    * - other (``same:*``) and reserve
      - 29,400
-     - 6
-     - 98
+     - 7
+     - 114
    * - total
      - about 50,000
-     - 180
-     - 2,939
+     - 223
+     - 3,642
+
+The check counts every cell that hold repair names ``holdN`` and any other
+delay cell unless it delays a clock, so it leaves out the four root delay cells
+of clk_tdc and clk_rd. It does not count the 58 scan-hop isolation buffers
+(``sg13g2_buf_1``, 421 um2) either, since they are neither. With them the scan
+hops would take 1,548 um2 and the total 4,062 um2, 0.61% of the standard-cell
+area.
 
 The plan expected one or two delay cells on each of the 416 driven SRAM pins.
-With the lead in place, repair needed 98 on 400 timed pins.
+With the lead in place, repair needed 146 on 400 timed pins.
 
 
 What a change would cost
@@ -282,37 +409,42 @@ made in the timer, as source latency at a clock port, and the SRAM lead is
 removed by lengthening the last wire into each SRAM clock pin until the pin
 arrives at its bank's mean. A trial hold repair (``repair_timing -hold`` with
 the flow's 0.03 ns margin, at fast alone and in one mode) then counts the
-cells. On the unchanged database the trial adds 129 cells (2,107 um2) in
-``func``, against the 128 cells (2,090 um2) that the flow's own repair added at
-the same point in route-5. The trial is thus a fair yardstick for the
-difference a change makes. The final count differs, because routing and the
-repair rounds after it add and remove cells (180 at the end of route-5).
+cells.
 
-In route-5 the changes cost as follows. The generated table "Hold at fast
+On the unchanged database the trial adds 147 cells (2,400 um2) in ``func``.
+At the same point in route-7 the flow's own repair added 127 cells
+(2,074 um2), after setup repair and after the 58 isolation buffers, which the
+trial does without. The trial therefore runs about 20 cells high, and we read
+its figures as differences between rows rather than as counts the flow would
+reach. The final count differs again, because the repairs after routing add
+cells (223 at the end of route-7).
+
+In route-7 the changes cost as follows. The generated table "Hold at fast
 before repair with one measure changed" gives every figure.
 
-* Without the SRAM lead, 29 more SRAM pins fail, the worst by 0.228 ns, and the
-  trial repair needs 110 more cells (1,796 um2). Each of those cells also adds
-  to the setup path of an SRAM input.
+* Without the SRAM lead, 109 more SRAM pins fail (174 of 400), the worst by
+  0.250 ns, and the trial repair needs 249 more cells (4,067 um2). Each of
+  those cells also adds to the setup path of an SRAM input.
 * With clk_tdc 0.3 ns ahead of clk_core, ``func`` loses only the phase
-  sampler (-0.201 ns, one cell), because the multicycle protects the link
-  words. ``shift`` has no multicycle, and all 153 link-to-converter endpoints
-  fail by up to 0.255 ns, for 253 more cells (4,131 um2).
+  sampler (-0.240 ns, two more cells), because the multicycle protects the
+  link words. ``shift`` has no multicycle, and 153 of the 154 ``rate_conv``
+  endpoints fail by up to 0.262 ns, for 242 more cells (3,952 um2).
 * With clk_tdc 0.3 ns behind, hold costs nothing. The setup cost of that shift
   is outside this report.
 * Without the multicycle but with clk_tdc matched, the link words hold by
-  +0.045 ns and need no cell. Together with clk_tdc 0.3 ns ahead, ``func``
-  then fails like ``shift`` above (153 endpoints, 253 more cells).
-* Without clk_rd's root delay, ``shift`` fails on 204 more endpoints: the 129
-  ``thru_out_*`` ports, the 69 ``res_*`` outputs and six first stages of the
-  FIFO's synchronisers into clk_core, the worst by 0.614 ns. The trial
-  repair needs 501 more cells (8,181 um2).
+  +0.038 ns and need no cell. Together with clk_tdc 0.3 ns ahead, ``func``
+  then fails like ``shift`` above (153 endpoints, 242 more cells).
+* Without clk_rd's root delay, ``shift`` fails on 204 more endpoints. Of
+  these, 129 are on the through-bus (the worst at ``thru_out_data[0]``, by
+  0.635 ns), 69 are in the FIFO (the worst at ``res_data[61]``, by 0.654 ns)
+  and six are first stages of the FIFO's synchronisers (the worst by
+  0.691 ns). The trial repair needs 615 more cells (10,043 um2).
 
-Every one of these alone would still fit inside the 8% budget, the largest
-reaching about 1.7% of the standard-cell area. The measures matter more for
-where the cells would go: on the SRAM inputs, on the link word of the rate
-converter and on the result and through-bus ports, each of which is a setup or
-port-budget path too.
+Every one of these alone would still fit inside the 8% budget. The largest,
+clk_rd without its root delay, adds about 1.5% of the standard-cell area. The
+measures matter more for where the cells would go: on the SRAM inputs, on the
+link word of the rate converter and on the result and through-bus ports, each
+of which is a setup or port-budget path too.
 
 The FIFO bounds can't be priced this way. Without them the timer checks
 clk_core against clk_rd on their coincident zero edges, which says nothing
@@ -328,13 +460,14 @@ Method and limits
   Liberty and the nominal extraction). Each corner and mode runs in an
   OpenROAD session of its own, since with several corners loaded the fast
   figures pick up slow delays.
-* The flow did not keep route-5's database from before repair. We rebuilt it
-  from route-5's placed database with route-5's clock-tree stage stopped before
-  its timing repair. Its log matches route-5's up to that point, with the same
-  gate balancing, SRAM leads and root delay steps.
+* The clock-tree stage saves its database once the trees, the SRAM leads and
+  the root delays are in place, before it reads the constraints again on the
+  built trees and before setup repair, scan-hop isolation and hold repair.
+  Route-7's report reads that database as the flow wrote it.
 * Changes are made in the timer, not by building the tree again, and only
   hold is measured.
-* The trial repair works at fast alone, in one mode, without setup repair.
+* The trial repair works at fast alone, in one mode, without setup repair and
+  without isolating scan hops.
 
 
 Regenerating
@@ -344,7 +477,7 @@ Regenerating
 writes the tables below, naming the run. It reads the final database with its
 three SPEF files and ``build/flow/5_cts_tree.odb``, and ``HOLD_FINAL`` and
 ``HOLD_TREE`` point it at copies. It runs eighteen OpenROAD sessions of two
-threads, two at a time, which took about three minutes for route-5.
+threads, two at a time, which took about three minutes for route-7.
 ``make check-holdfix`` gives the class table of the hold-fix cells alone.
 
 

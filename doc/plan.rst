@@ -1072,8 +1072,9 @@ the west and east lower channels lie equally far from it. The SRAM clock pins
 then get their lead, and clk_tdc and clk_rd are delayed at their roots to
 clk_core's mean (clk_rd for shift mode, where one test clock drives all three
 trees). Route-7 gives clk_core an insertion of 2.357 ns at slow, a skew of
-0.458 ns over every sink and SRAM leads of 0.088 to 0.173 ns, where the leads
-are held back so that the SRAM pins stay within 0.4 ns of the latest sink.
+0.458 ns over every sink and SRAM leads of 0.088 to 0.173 ns. The leads fall
+short of 0.2 ns because the buffers at the pins come in coarse steps and the
+routed clock wires move the bank branches against the placement estimate.
 
 Power grid
 ==========

@@ -79,11 +79,17 @@ with what limits each:
   about 1.9 mm, and the bank branches' means came out at 2.14 to 2.30 ns at
   slow. Getting under 2.2 ns needs a trunk built by hand on the upper metals,
   which the plan's table asks for and the flow does not have.
-* Skew and SRAM lead. The latest sinks are bank registers at the ends of
-  their leaves (``bank[1].update/early[1].value[8]`` at 2.357 ns, against
-  clk_core's mean of 2.145 ns). The SRAM lead is bounded so that the SRAM pins stay within
-  0.4 ns of the latest sink, so the leads of the later banks are cut to 0.09
-  to 0.17 ns.
+* Skew. The latest sinks are bank registers at the ends of their leaves
+  (``bank[1].update/early[1].value[8]`` at 2.357 ns, against clk_core's mean
+  of 2.145 ns), and the earliest are SRAM clock pins, so the skew is the
+  spread of the bank branches plus the SRAM lead.
+* SRAM lead. The clock stage left the leads at 0.147 to 0.181 ns on its
+  placement estimate (``route-7/clock_tree.txt``). The skew bound (SRAM pins
+  no earlier than 0.4 ns before the latest sink) did not bind there; the
+  buffers at the pins come in steps of 0.1 to 0.2 ns, and the sized last
+  buffer still fell short. On the routed database the leads read 0.088 to
+  0.173 ns, as the routed clock wires moved the bank branches against the
+  estimate.
 * Setup. The settings-to-mapper path of route-5 improved (the registers now
   sit at their loads, each with a balanced tree): the worst bin mapper
   endpoint holds +0.112 ns in the flow's final timing, where route-5's worst
@@ -141,7 +147,10 @@ Figures
 
 Of the hold-fix area, 65% sits on SRAM inputs and 31% on scan hops, whose
 cells now load only the scan path behind a buffer of their own (58 hops at
-the clock stage). The clock stage's own report is ``route-7/clock_tree.txt``
+the clock stage). The hold-fix check does not count those 58 ``sg13g2_buf_1``
+(421 um2), since they are neither delay cells nor named as hold buffers; with
+them the hold-fix area is 4,062 um2, 0.61%. This is listed as a weakness of
+the check. The clock stage's own report is ``route-7/clock_tree.txt``
 and the repair rounds are in ``route-7/eco_rounds.txt``.
 
 Sign-off's kit decks ran without the extra rules and density, as before. The
