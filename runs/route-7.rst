@@ -160,3 +160,11 @@ Excerpts: ``route-7/signoff_summary.txt``, ``route-7/own_checks.txt``,
 ``route-7/flow_slack.txt``, ``route-7/clock_tree.txt``,
 ``route-7/worst_setup_func_slow.txt``, ``route-7/worst_hold_func_fast.txt``,
 ``route-7/holdfix_by_class.txt``, ``route-7/routed.png``.
+
+The commit of this build, 6778127, was then built again by ``make signoff``
+on a fresh clone with an empty ``build/`` folder and an empty ``HOME`` (run
+clean-3, about 75 minutes at ``NUM_CORES=8``). It gave SIGNOFF PASS with the same
+figures: every figure of ``runs/signoff.csv`` was repeated (record check, 18
+items), the views built there equal the committed ones (rebuilt check), and
+every own check passed. ``signoff run --release`` on route-7's build also
+gave SIGNOFF PASS (31 checks passed).

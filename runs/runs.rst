@@ -149,3 +149,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 672,941 (54.1%)
      - :doc:`route-7`
+   * - clean-3
+     - 2026-12-24
+     - GDS, whole sign-off from a clean clone of 6778127, SIGNOFF PASS
+     - +0.044 (clk_core)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 672,941 (54.1%)
+     - :doc:`route-7`
