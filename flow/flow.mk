@@ -19,6 +19,7 @@ export FLOW_SDC = $(CURDIR)/flow/hist_engine.func.sdc
 export FLOW_REPORTS = $(CURDIR)/$(REPORTS)
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STA = sta -no_init -exit -threads 1
 STAMP = flow/scripts/stamp.sh
 COMMON = flow/scripts/load.tcl flow/scripts/stamp.sh
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -47,7 +48,7 @@ place: $(BUILD)/4_place.odb
 image: $(REPORTS)/placement.png
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
-eco: $(BUILD)/6_eco_shift.odb
+eco: $(BUILD)/6_eco_close.odb
 finish: $(BUILD)/final.gds $(REPORTS)/routed.png
 
 # Synthesis
@@ -175,6 +176,11 @@ $(BUILD)/6_route.odb: $(BUILD)/route.key
 # hold), since rerouted nets come out longer than estimated, then a round in
 # shift mode for hold, which repairs slew and capacitance again first: in
 # route-7 the shift round's hold cells left one net 0.9 fF over its limit.
+# A last functional round only sizes up the drivers of nets near their slew
+# limits (eco.tcl, Sizing alone): in route-10 the shift round's own
+# repair_design left a new sg13g2_buf_1 beside its driver, 400 um from its
+# load, at 1.50 ns of slew against the 0.69 ns limit, and a further
+# repair_design round made the same buffer again.
 ECO_SETTINGS = ECO_SETUP_MARGIN HOLD_SLACK_MARGIN SCAN_HOP_CELL ECO_DRV_MARGIN ECO_CAP_UPSIZE_MARGIN MACRO_PIN_BUFFER MACRO_OUTPUT_CAP CLOCK_SLEW_SLOW CLOCK_SPLIT_CELL \
 	GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER DONT_USE_CELLS
 
@@ -199,16 +205,17 @@ endef
 $(eval $(call eco_round,func1,6_route,func,clock design setup hold))
 $(eval $(call eco_round,func2,6_eco_func1,func,clock design setup hold))
 $(eval $(call eco_round,shift,6_eco_func2,shift,design hold))
+$(eval $(call eco_round,close,6_eco_shift,func,size))
 
 # Antenna repair, fill, final database, DEF and netlist, routed reports
 FINISH_SETTINGS = DIODE_CELL ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
 
-$(BUILD)/finish.key: $(BUILD)/6_eco_shift.odb FORCE
+$(BUILD)/finish.key: $(BUILD)/6_eco_close.odb FORCE
 	@$(STAMP) $@ "$(call settings,$(FINISH_SETTINGS))" $< \
 		flow/scripts/finish.tcl flow/hist_engine.func.sdc $(COMMON)
 
 $(BUILD)/final.odb: $(BUILD)/finish.key
-	$(call run_stage,finish.tcl,$(BUILD)/6_eco_shift.odb,final)
+	$(call run_stage,finish.tcl,$(BUILD)/6_eco_close.odb,final)
 
 # GDS
 # The layer file's LEF paths count from the DEF's real folder, so it is
@@ -311,7 +318,7 @@ $(VIEWS)/hist_engine_%.lib: $(VIEW_WORK)/hist_engine_%.lib
 	@mkdir -p $(VIEWS)
 	$(call view_header,/*, */,cat $<)
 
-# Each SDC view is its flow SDC as plain SDC, written out on the final database
+# Each SDC view is its flow SDC as plain SDC, written out in OpenSTA on the final netlist
 # with slow and fast loaded. It names the build and the last commit of the flow
 # SDC and its scripts, marked when any differs from that commit.
 view_sdc_sources = flow/hist_engine.$(1).sdc flow/scripts/views_sdc.tcl flow/scripts/sdc_commands.tcl
@@ -320,13 +327,13 @@ view_commit = $(or $(shell git log -1 --format=%h -- $(1) 2>/dev/null),unknown)$
 
 VIEW_SDCS = $(VIEW_WORK)/hist_engine.func.sdc $(VIEW_WORK)/hist_engine.shift.sdc
 
-$(VIEW_SDCS): $(VIEW_WORK)/hist_engine.%.sdc: $(VIEW_FROM)/final.odb flow/hist_engine.%.sdc flow/scripts/views_sdc.tcl \
-		flow/scripts/sdc_commands.tcl
+$(VIEW_SDCS): $(VIEW_WORK)/hist_engine.%.sdc: $(VIEW_FROM)/final.odb \
+		flow/hist_engine.%.sdc flow/scripts/views_sdc.tcl flow/scripts/sdc_commands.tcl
 	@mkdir -p $(VIEW_WORK)
-	FLOW_IN=$(VIEW_FROM)/final.odb FLOW_OUT=$@ VIEW_SDC=flow/hist_engine.$*.sdc \
+	VIEW_NETLIST=$(VIEW_FROM)/final.v FLOW_OUT=$@ VIEW_SDC=flow/hist_engine.$*.sdc \
 		VIEW_SPEF_SLOW=$(call view_spef,slow) VIEW_SPEF_FAST=$(call view_spef,fast) \
 		VIEW_COMMIT="$(call view_commit,$(call view_sdc_sources,$*))" VIEW_RUN="$(VIEW_RUN)" \
-		$(OPENROAD) flow/scripts/views_sdc.tcl > $(VIEW_WORK)/views_sdc_$*.log 2>&1 \
+		$(STA) flow/scripts/views_sdc.tcl > $(VIEW_WORK)/views_sdc_$*.log 2>&1 \
 		|| { tail -20 $(VIEW_WORK)/views_sdc_$*.log; exit 1; }
 	@grep "^reference" $(VIEW_WORK)/views_sdc_$*.log
 

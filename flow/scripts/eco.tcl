@@ -5,8 +5,8 @@
 # cells, drop the wires of every net whose pins changed or moved, and route
 # those nets again. ECO_CHECKS chooses the repairs: "clock design setup hold"
 # in functional mode (slow clock leaves, slew and capacitance, setup, hold),
-# "hold" in shift mode. A round that changes nothing keeps
-# the routed wires as they are.
+# "design hold" in shift mode, and "size" (drivers sized up only) in the last
+# round. A round that changes nothing keeps the routed wires as they are.
 #
 # In functional mode the scan enable is left free as in every other stage
 # (load.tcl), so that shift paths are timed too. In shift mode it stays held
@@ -89,23 +89,52 @@ proc net_load_slow {net_name} {
     return $load
 }
 
-# SRAM pins over their limits
-# repair_design leaves some SRAM pins over their tight Liberty limits (0.595 ns
-# of input slew, 64 fF on an output at slow). Each input over gets a buffer
-# beside it; each output over, or within ECO_DRV_MARGIN percent of
-# MACRO_OUTPUT_CAP, gets one that takes all its loads. The margin covers the
-# rerouting of antenna repair after these rounds, which took one SRAM output
-# from under its limit to 0.7 fF over it (run route-4).
-proc buffer_macro_violators {prefix} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set over {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-            dict set over $name 1
+# Pins near their slew limits
+# Every pin whose slew at slow or fast is over (1 - ECO_DRV_MARGIN/100) of its
+# limit, the SDC's or Liberty's, whichever is lower. repair_design, given the
+# same margin, leaves some: in route-9 three SRAM data inputs stayed at 94%
+# of the macro's 0.5952 ns and one scan-unit net at 99% of the SDC's 0.69 ns.
+# The timer ranks pins by slack, so the fractions come from its least-slack
+# pins; if the last pin read is still near its limit, more would be, and the
+# round stops.
+proc near_slew_pins {} {
+    set share [expr {1.0 - $::env(ECO_DRV_MARGIN) / 100.0}]
+    set count 2000
+    set near {}
+    foreach scene {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_count $count -digits 4 -scenes $scene
+        set text [sta::redirect_string_end]
+        set read 0
+        set last_near 0
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit value]} {
+                incr read
+                set last_near [expr {$value > $share * $limit}]
+                if {$last_near} {
+                    dict set near $pin 1
+                }
+            }
+        }
+        if {!$read} {
+            error "no slew pins read at $scene"
+        }
+        if {$read >= $count && $last_near} {
+            error "more than $count pins near their slew limit at $scene"
         }
     }
+    return $near
+}
+
+# SRAM pins near their limits
+# repair_design leaves some SRAM pins over, or near, their tight Liberty
+# limits (0.595 ns of input slew, 64 fF on an output at slow). Each input in
+# near (near_slew_pins) gets a buffer beside it; each output over, or within
+# ECO_DRV_MARGIN percent of, MACRO_OUTPUT_CAP gets one that takes all its
+# loads. The margin covers the rerouting of antenna repair after these rounds,
+# which took one SRAM output from under its limit to 0.7 fF over it (run
+# route-4).
+proc buffer_macro_violators {prefix over} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set added 0
@@ -192,6 +221,45 @@ proc upsize_cap_violators {} {
     return $resized
 }
 
+# Drivers of nets near their slew limits
+# Each standard-cell driver of a net with a pin in near (near_slew_pins),
+# SRAM pins aside, takes the next drive strength of its own function. Clock
+# nets, spare cells and cells kept from sizing are left alone.
+proc upsize_slew_drivers {near} {
+    set dont_use $::env(DONT_USE_CELLS)
+    set drivers {}
+    dict for {name flag} $near {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+            if {[string match spare_* [$inst getName]]} continue
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+        if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
+        foreach bigger {2 4 8 16} {
+            if {$bigger <= $size || "${base}_$bigger" in $dont_use} continue
+            set cell [get_lib_cells -quiet */${base}_$bigger]
+            if {[llength $cell]} {
+                replace_cell [get_cells $name] [lindex $cell 0]
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
+
 # Repairs
 # The clock nets are left alone: repair_design and repair_timing skip them.
 global_route -start_incremental
@@ -200,8 +268,29 @@ if {"clock" in $checks} {
 }
 if {"design" in $checks} {
     repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN) -verbose
-    puts "eco: [buffer_macro_violators eco_${round}_sram] buffers at SRAM pins"
+    set near [near_slew_pins]
+    puts "eco: [dict size $near] pins near their slew limits"
+    puts "eco: [buffer_macro_violators eco_${round}_sram $near] buffers at SRAM pins"
+    puts "eco: [upsize_slew_drivers $near] drivers of nets near their slew limits upsized"
     puts "eco: [upsize_cap_violators] drivers at their capacitance limit upsized"
+}
+# Sizing alone
+# repair_design times the nets that it makes without parasitics until the next
+# round's extraction: in route-10 it put a new sg13g2_buf_1 beside its driver,
+# 400 um from its load, at 1.50 ns of slew, in the last round that repaired
+# slew. Sizing a driver up keeps its net and the net's extraction, so the timer
+# reads the new slew exactly. The last round therefore only sizes the drivers
+# of nets near their slew limits up, one step a pass, until none is left or
+# none can grow.
+if {"size" in $checks} {
+    set near [near_slew_pins]
+    puts "eco: [dict size $near] pins near their slew limits"
+    for {set pass 1} {$pass <= 4 && [dict size $near]} {incr pass} {
+        set resized [upsize_slew_drivers $near]
+        set near [near_slew_pins]
+        puts "eco: pass $pass, $resized drivers sized up, [dict size $near] pins near their slew limits"
+        if {!$resized} break
+    }
 }
 if {"setup" in $checks} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

@@ -1,18 +1,26 @@
 # SDC view of one mode: the flow SDC (VIEW_SDC) as plain SDC, written to FLOW_OUT
 #
-# The flow SDC is run here command by command on the final database. Variables,
-# if blocks and at_mean_arrival calls are replaced by what they give in this
-# session, and every other command and comment is copied. Both corners are
-# loaded, so that at_mean_arrival picks one register near the mean clock
-# arrival at slow and at fast: a single corner's pick can sit 24 ps off the
-# mean at the other corner (clk_core in route-7).
+# The flow SDC is run here command by command in OpenSTA, on the final netlist
+# and its extraction at slow and fast. Variables, if blocks and at_mean_arrival
+# calls are replaced by what they give in this session, and every other
+# command and comment is copied. Both corners are loaded, so that
+# at_mean_arrival picks one register near the mean clock arrival at slow and
+# at fast: a single corner's pick can sit 24 ps off the mean at the other
+# corner (clk_core in route-7).
+#
+# The session is the one that a chip timer and the view check (checks/views.tcl)
+# set up: OpenSTA with the netlist, not OpenROAD with the database. In route-9
+# the two differed by under a picosecond in clock arrival, enough for the
+# helper to pick another scan_clk register, 0.35 ps nearer the mean, when the
+# check read the flow SDC, so that the view's port slacks came out 0.85 ps off.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/sdc_commands.tcl
 stage_start views_sdc
 
 read_libraries
-read_db $::env(FLOW_IN)
+read_verilog $::env(VIEW_NETLIST)
+link_design hist_engine
 read_spef -corner slow $::env(VIEW_SPEF_SLOW)
 read_spef -corner fast $::env(VIEW_SPEF_FAST)
 set ::clock_tree_built 1
