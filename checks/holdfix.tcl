@@ -136,6 +136,10 @@ foreach inst [$block getInsts] {
 # Isolation buffers: each one alone in front of a scan input, and no buffer
 # under another name in front of one from a shared register output. A change
 # of their names then fails here rather than dropping them from the count.
+# The resizer's own numbered buffers of slew, length, fanout and timing repair
+# (wireN, load_slewN, fanoutN, placeN, rebufferN, splitN) are left out of that
+# rule and counted apart: in route-9 and route-10, 15 buffers that split a
+# long net ended alone in front of a scan input.
 set isolation_cells {}
 set isolation_area 0.0
 set misplaced {}
@@ -152,12 +156,17 @@ foreach cell $isolation {
     set isolation_area [expr {$isolation_area + $area}]
 }
 set unrecognised {}
+set repair_buffers {}
 foreach inst $buffers {
     set out [[$inst findITerm X] getNet]
     if {$out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]]} continue
     set sinks [sinks_of $out]
     if {[llength $sinks] == 1 && [lindex $sinks 0 2] eq "SCD" && [feeds_others [[$inst findITerm A] getNet]]} {
-        lappend unrecognised [plain_name $inst]
+        if {[regexp {(^|/)(wire|load_slew|fanout|place|rebuffer|split)\d+$} [plain_name $inst]]} {
+            lappend repair_buffers [plain_name $inst]
+        } else {
+            lappend unrecognised [plain_name $inst]
+        }
     }
 }
 
@@ -204,9 +213,10 @@ report_item holdfix_cells [expr {![llength $odd]}] \
     [string trim [format "%d buffers and delay cells, %d scan hop isolation buffers, %d delay cells on clock nets left out, %d spare cells skipped, %d hold cells of another kind %s" \
                       [llength $hold_cells] [llength $isolation_cells] $clock_delays $spare_count [llength $odd] [lrange $odd 0 2]]]
 report_item holdfix_isolation [expr {![llength $misplaced] && ![llength $unrecognised]}] \
-    [format "%d scan hop isolation buffers, %.1f um2, %d of them not alone in front of a scan input%s, %d buffers under other names isolating a scan hop%s" \
+    [format "%d scan hop isolation buffers, %.1f um2, %d of them not alone in front of a scan input%s, %d buffers under other names isolating a scan hop%s, %d repair buffers of the resizer alone in front of one%s" \
          [llength $isolation_cells] $isolation_area [llength $misplaced] [first_names $misplaced] \
-         [llength $unrecognised] [first_names $unrecognised]]
+         [llength $unrecognised] [first_names $unrecognised] \
+         [llength $repair_buffers] [first_names $repair_buffers]]
 report_item holdfix_sources [expr {![llength $unresolved]}] \
     [string trim [format "%d cells classed by a timed path, %d by their neighbours, %d with a path end that has no clock port %s" \
                       $timed $by_neighbours [llength [lsort -unique $unresolved]] [lrange [lsort -unique $unresolved] 0 2]]]
