@@ -14,10 +14,13 @@ budget).
 
 We remove most of the hold risk where it starts, in the clock trees, the
 constraints and the RTL, and let the flow's hold repair add delay cells only
-for what is left. Every figure below is from run route-7 unless another run is
-named. In route-7 the worst final hold slack is +0.030 ns at fast, +0.054 ns
-at typical and +0.084 ns at slow. It is the same in ``func`` and ``shift`` and
-equals sign-off's at each corner.
+for what is left. Every figure below is from run route-10 unless another run
+is named. In route-10 the worst final hold slack between registers is
++0.079 ns at fast, +0.124 ns at typical and +0.164 ns at slow, each time on a
+scan hop. It is the same in ``func`` and ``shift`` and equals sign-off's
+register hold slack at each corner. Sign-off's worst hold slack overall,
++0.067 ns at fast in ``shift``, is the output hold of ``res_data[6]``, where
+our timing gives +0.083 ns. We have not traced the difference between the two.
 
 
 Path classes
@@ -71,17 +74,34 @@ through it, timed at fast on the final database with ``scan_en`` left free, as
 the flow's repair saw it. A cell that no timed path passes takes the class of
 the registers and ports next to it.
 
+The buffers that give a scan hop its own net (see Scan hops within one clock)
+count as hold-fix cells in a class of their own, ``scan_isolation``, which
+holds no endpoints. The check finds them by the name that the flow gives
+them, ``cts_scan_hop_`` at the clock-tree stage, ``grt_scan_hop_`` after
+global routing or ``eco_ROUND_scan_hop_`` in a repair round after routing,
+followed by a number. Spare cells (``spare_*``) are in no class, and their
+area counts neither as hold-fix area nor as standard-cell area.
+
 Note that a class holds the endpoints where it binds. In ``func`` the link
 words are not the worst hold paths into the holding register, because their
 check has moved back a cycle, so the register's bits count under
-``same:converter`` there. ``rate_conv`` then holds the phase sampler, and in
-route-7 one more endpoint before repair. In ``shift`` the link words count
-under ``rate_conv``, which has 154 endpoints before repair and 146 to 150 at
-the end, depending on the corner.
+``same:converter`` there. ``rate_conv`` then holds the phase sampler alone
+before repair, and two or three endpoints at the end. In ``shift`` the link
+words count under ``rate_conv``, which has 153 endpoints before repair and 45
+to 60 at the end, depending on the corner. The link words got delay cells
+after routing (see TDC link into the rate converter), so at the end more of
+the register's bits bind under ``same:converter`` in ``shift`` as well.
 
 The own check ``make check-holdfix`` prints the hold-fix cells by class and
 fails when they take more than 8% of the standard-cell area, or when more than
-10% of their area is unnamed.
+10% of their area is unnamed. It also fails when a cell named as an isolation
+buffer is not a buffer alone in front of a scan input, or when a buffer under
+another name stands alone in front of a scan input fed from a shared register
+output. A renamed isolation buffer therefore stops the check instead of
+dropping out of the count. The resizer's own numbered repair buffers
+(``wireN``, ``load_slewN``, ``fanoutN``, ``placeN``, ``rebufferN``,
+``splitN``) are exempt from that rule and listed apart. In route-10, 15
+``wireN`` buffers that split a long net end alone in front of a scan input.
 
 
 Measures at the cause
@@ -92,26 +112,30 @@ Clock trees
 
 The clock-tree stage works at slow on parasitics estimated from placement, and
 most of the skew that hold repair would otherwise pay for is taken out there.
-The tree builder pads every branch to its deepest one by its own estimate,
-with chains of buffers in front of the free tree and of the bank branches. The
-stage removes these chains and balances the branches itself. In route-7 it
-removed 63 delay buffers (the builder reported 64).
+The flow builds the clk_core trunk itself (the plan, section Clock trees),
+from a root buffer at the pin through six ``sg13g2_buf_16`` taps to an
+``sg13g2_buf_8`` beside every clock gate and to ten free roots, each at the
+centre of its share of the ungated registers. The tree builder grows only the
+trees below the gates and the free roots. It pads every branch to its deepest
+one by its own estimate, and the stage removes any such chain and balances the
+branches itself. In route-10 the builder added no delay buffers, so there was
+nothing to remove.
 
 The scan unit's clock gate feeds 1,008 registers, so it is cloned into four
 gates of 252 registers (``CLOCK_GATE_MAX_SINKS`` is 256), each placed among
 its own registers. A clock gate is a size-1 cell, so each of the eight bank
-gates drives an ``sg13g2_buf_16`` placed beside it. A gate whose input edge is
-slower than ``CLOCK_SLEW_SLOW`` (0.18 ns) gets an ``sg13g2_buf_8`` in front of
-it, which in route-7 meant the eight bank gates and two of the scan gate's
-copies.
+gates drives an ``sg13g2_buf_16`` placed beside it. A leaf whose far sinks see
+an edge slower than ``CLOCK_SLEW_SLOW`` (0.18 ns) gets an ``sg13g2_buf_8`` in
+front of those sinks, which in route-10 meant one sink on a leaf of the scan
+unit's gate.
 
-Every clk_core branch is then balanced to the latest branch mean. The free
-tree gets ``sg13g2_buf_16`` in front of its root and each early gate gets
+Every clk_core branch is then balanced to the latest branch mean. Each free
+root gets ``sg13g2_buf_16`` in front of it and each early gate gets
 ``sg13g2_buf_2`` in front of it, the last one sized to fit, until the branch
-mean lies within ``CLOCK_MATCH`` (0.1 ns) of the reference. In route-7 the
-reference was bank[4]'s branch at 2.297 ns.
+mean lies within ``CLOCK_MATCH`` (0.1 ns) of the reference. In route-10 the
+reference was bank[5]'s branch at 2.042 ns.
 
-.. list-table:: Branch balancing at slow, route-7 (ns)
+.. list-table:: Branch balancing at slow, route-10 (ns)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -120,25 +144,25 @@ reference was bank[4]'s branch at 2.297 ns.
      - before
      - after
      - buffers
-   * - free tree
-     - 2,300
-     - 1.643
-     - 2.251
-     - 5
+   * - ten free roots
+     - 233 or 234 each
+     - 0.943 to 1.740
+     - 2.008 to 2.084
+     - 77
    * - scan gate and its three copies
      - 252 each
-     - 1.794 to 2.137
-     - 2.252 to 2.294
-     - 13
+     - 1.772 to 1.897
+     - 2.016 to 2.063
+     - 8
    * - eight bank gates
      - 198 each
-     - 2.141 to 2.297
-     - 2.257 to 2.336
-     - 5
+     - 1.543 to 2.042
+     - 1.999 to 2.082
+     - 20
 
-At the end of the stage clk_core arrives at slow between 1.992 and 2.382 ns,
-a skew of 0.389 ns. On the final database the own clock check measures
-0.458 ns at slow, against a limit of 0.5 ns.
+At the end of the stage clk_core arrives at slow between 1.815 and 2.155 ns,
+a skew of 0.340 ns. On the final database the own clock check measures
+0.444 ns at slow, against a limit of 0.5 ns.
 
 SRAM inputs
 -----------
@@ -160,57 +184,59 @@ route-6. The target is capped so that no SRAM pin arrives more than 0.4 ns
 before the latest clk_core sink, which keeps the skew under
 ``CLOCK_SKEW_LIMIT`` (0.5 ns) with 0.1 ns to spare.
 
-In route-7 every SRAM came out of the tree early, 0.455 to 0.580 ns ahead of
-its bank's registers, and got 52 buffers in all (three or four on each of the
-sixteen clock nets). The cap, 0.4 ns before the latest sink (2.382 ns at the
-end of the stage), lay near 1.98 ns and below every SRAM's target, so it did
-not bind at the clock stage.
+In route-10 every SRAM came out of the tree early, 0.453 to 0.496 ns ahead of
+its bank's registers, and got 48 buffers in all (three on each of the sixteen
+clock nets). The cap, 0.4 ns before the latest sink (2.155 ns at the end of
+the stage), lay near 1.76 ns and below every SRAM's target, so it did not bind
+at the clock stage.
 
-.. list-table:: SRAM clock lead, route-7
+.. list-table:: SRAM clock lead, route-10
    :header-rows: 1
    :widths: 70 30
 
    * - measure
      - lead (ns)
    * - clock-tree stage, slow, each SRAM
-     - 0.147 to 0.181
+     - 0.148 to 0.190
    * - final database, slow, each of the 16 clock pins (own clock check)
-     - 0.088 to 0.173
+     - 0.090 to 0.188
    * - before repair, fast, mean of eight
-     - +0.092
+     - +0.083
    * - final database, fast, mean of eight
-     - +0.071
+     - +0.074
 
-The least lead on the final database is at ``bank[6]``'s ``B_CLK``.
+The least lead on the final database is at ``bank[4]``'s ``B_CLK``, at slow
+and at fast.
 
-Before repair, 65 of the 400 timed SRAM input pins failed at fast, the worst by
-0.159 ns on a write address pin (``bank[7]``, ``B_ADDR[0]``). Repair put 146
-delay cells on these paths, 64 into ``B_ADDR``, 80 into ``B_DIN`` and one each
-into ``B_WEN`` and ``A_REN``. The clock-tree stage added 83 of them, the
-repair after global routing 7 and the repair rounds after routing 56. The
-worst SRAM pin ends at +0.030 ns (``bank[6]``, ``B_DIN[19]``), which is the
-block's worst hold slack at fast in both modes.
+Before repair, 92 of the 400 timed SRAM input pins failed at fast, the worst by
+0.154 ns on a write address pin (``bank[1]``, ``B_ADDR[0]``). Repair put 492
+delay cells on the SRAM inputs, 91 into ``B_ADDR``, 384 into ``B_DIN``, 6 into
+``B_WEN`` and 11 into ``A_ADDR``. The clock-tree stage added 317 of them, the
+repair after global routing 59 and the repair rounds after routing 116. The
+worst SRAM pin ends at +0.080 ns in both modes (``bank[5]``, ``B_DIN[18]``),
+just above the block's worst hold slack at fast, which is on a scan hop.
 
 SRAM outputs
 ------------
 
 ``A_DOUT`` goes straight into ``rdata`` and no delay cell may go on that path.
-The SRAM's clock-to-``DOUT`` covers hold with room to spare, with +1.714 ns at
-fast before repair. The lead takes 0.09 ns of that at fast, which this path
+The SRAM's clock-to-``DOUT`` covers hold with room to spare, with +1.720 ns at
+fast before repair. The lead takes 0.08 ns of that at fast, which this path
 can afford.
 
 TDC link into the rate converter
 --------------------------------
 
 The link word crosses from clk_tdc to clk_core on edges that coincide, and two
-measures keep this crossing free of hold cells.
+measures keep this crossing free of hold cells in ``func``.
 
 The clock-tree stage delays clk_tdc at its port until the tree's mean slow
 arrival lies within ``CLOCK_MATCH`` (0.1 ns) of clk_core's. Delay cells take
-the coarse steps and buffers the last ones. In route-7 the clk_tdc tree came
-out 1.673 ns ahead, and two ``sg13g2_dlygate4sd3_1`` and four
-``sg13g2_buf_4`` brought it to 0.057 ns ahead at slow. At fast the same cells
-give 0.777 ns and leave clk_tdc 0.129 ns ahead.
+the coarse steps and buffers the last ones. In route-10 the clk_tdc tree came
+out 1.508 ns ahead, and two ``sg13g2_dlygate4sd3_1`` and three
+``sg13g2_buf_4`` brought it to 0.007 ns ahead at slow. At fast the same cells
+give 0.713 ns and leave clk_tdc 0.045 ns ahead. On the final database it is
+0.079 ns ahead at fast.
 
 The holding register in ``rate_conv`` loads only at the clk_core edge in the
 middle of a clk_tdc cycle, never at the edge where ``link_rx`` launches. The
@@ -220,10 +246,15 @@ functional SDC therefore moves the hold check from ``link/lane_*`` into
 in every testbench run that the link phase has not moved at the edge that
 loaded the register, which is what makes the multicycle true. The phase flop
 into its sampler keeps its real same-edge check, and it is the class's worst
-path in ``func`` (+0.060 ns before repair at fast). The repair after global
-routing gave it one delay cell, and it ends at +0.393 ns. In ``shift`` there is
-no multicycle and every endpoint of the class keeps a same-edge check, which
-the root delay alone covers (+0.038 ns before repair, +0.163 ns at the end).
+path in ``func`` (+0.080 ns before repair at fast). The repair at the
+clock-tree stage gave it one delay cell, and it ends at +0.238 ns.
+
+In ``shift`` there is no multicycle and every endpoint of the class keeps a
+same-edge check. Before repair the root delay leaves them +0.080 ns, right at
+the repair margin. After routing the link words held by less than the margin,
+and the shift repair round added 109 delay cells on them. That makes the class
+the second largest user of hold-fix area (110 cells, 1,796 um2), and it ends
+at +0.082 ns in ``shift``.
 
 TDC input ports
 ---------------
@@ -231,18 +262,20 @@ TDC input ports
 The TDC lanes are held 0.8 ns after the clk_tdc edge, counted from the mean
 arrival at the link registers (the plan, section Port budgets). That covers the
 registers' hold time, the uncertainty and their skew to the mean, with
-+0.778 ns left at fast before repair. In ``shift`` the functional inputs are
++0.794 ns left at fast before repair. In ``shift`` the functional inputs are
 held 4 ns.
 
 Through-bus
 -----------
 
-``thru_in_*`` may change right at the clk_rd edge. In route-7 its stage one is
+``thru_in_*`` may change right at the clk_rd edge. In route-10 its stage one is
 placed in the southern third of the die, 0.9 to 1.3 mm south of the north
 pins, and that wire covers hold. In ``func`` the class binds inside the bus,
-from stage one to the output stage, with +0.156 ns at fast before repair. In
-``shift`` it binds at the ``thru_out_*`` ports, which hold for 0 ns after
-clk_rd's mean arrival, with +0.095 ns. The class got no cells.
+from stage one to the output stage, with +0.151 ns at fast before repair. In
+``shift`` it binds at the ``thru_out_*`` ports, which hold for 0 ns after the
+test clock's mean arrival, with +0.128 ns. The class got one cell, on
+``thru_out_valid`` in the shift repair round after routing, and ends at
++0.143 ns in ``func`` and +0.088 ns in ``shift``.
 
 FIFO and reset synchronisers
 ----------------------------
@@ -254,15 +287,18 @@ into ``res_data``. Each raw reset is bounded the same way into the first stage
 of its own ``reset_sync``. A hold check between asynchronous clocks means
 nothing, and these bounds keep repair from padding the crossings. What is left
 in ``func`` are the paths from stage one to stage two inside each synchroniser,
-with +0.163 ns before repair.
+with +0.126 ns before repair.
 
 In ``shift`` the one test clock makes the crossings synchronous, and the shift
 SDC keeps their hold checks (only the raw resets stay cut). There the measure is
 clk_rd's root delay, which the clock-tree stage sets like clk_tdc's, to within
-0.1 ns of clk_core's mean at slow. In route-7 clk_rd came out 1.498 ns ahead,
-and two delay cells and three ``sg13g2_buf_4`` brought it to 0.004 ns
-(0.730 ns of root delay at fast). The crossings then hold by +0.039 ns before
-repair and end at +0.049 ns.
+0.1 ns of clk_core's mean at slow. In route-10 clk_rd came out 1.348 ns ahead,
+and two delay cells and one ``sg13g2_buf_4`` brought it to 0.088 ns ahead
+(0.609 ns of root delay at fast). Before repair the crossings then fail by
+0.007 ns on one first stage (``rptr_gray[1]`` into
+``pointer_sync[1].rptr_to_write``). Only the shift repair round after routing
+repairs hold with the shift SDC. It found that stage at -0.046 ns and added
+six delay cells to the class, which ends at +0.143 ns.
 
 Scan hops between clocks
 ------------------------
@@ -272,23 +308,22 @@ A chain passes from one clock domain to another only through a lockup latch
 a shift cycle of hold margin. Each of the eight chains starts and ends at its
 own pair of ports on the south edge and runs out from ``scan_in`` into its
 wedge of the die and back to ``scan_out``. Another domain's flops go into a
-chain as one group, where they lengthen it least. In route-7 chain 2 runs
+chain as one group, where they lengthen it least. In route-10 chain 2 runs
 clk_core, clk_tdc, clk_core and chain 6 runs clk_core, clk_rd, clk_core, so
 the block has four latches. In ``func`` the paths from the latches are bounded
 and cut for hold like the FIFO crossings. In ``shift`` the class's 24
-endpoints hold by +0.131 ns before repair.
+endpoints hold by +0.166 ns before repair.
 
-The class's eleven cells (180 um2) sit on the scan ports and come from
-``func``, where the functional SDC times the scan ports as clk_core ports with
-minimum input and output delays of 0. The chains begin and end close to their
-ports (chains 1 to 7 at ``fifo/storage`` flops within 0.1 mm of them), so the
-port wires add little delay. Eight cells sit on the ``scan_in`` ports, one per
-chain, added at the clock-tree stage, where the worst port path held
-+0.014 ns, under the repair's 0.03 ns margin. Three sit on ``scan_out[1]``,
-``scan_out[2]`` and ``scan_out[5]`` and came from the repairs after global
-routing. In ``shift``, ``scan_in`` has a minimum input delay of 4 ns and needs
-no cell. ``scan_out`` keeps 0 ns there and ends at +0.090 ns, against
-+0.031 ns in ``func``.
+The class's eight cells (131 um2) sit on the ``scan_in`` ports, one per chain,
+and come from ``func``, where the functional SDC times the scan ports as
+clk_core ports with minimum input and output delays of 0. The chains begin and
+end close to their ports (chains 1 to 7 at ``fifo/storage`` flops within
+0.1 mm of them), so the port wires add little delay. The cells were added at
+the clock-tree stage, where the class had eight failing endpoints before
+repair, the worst by 0.086 ns from ``scan_in[3]``. No cell sits on
+``scan_out``. In ``shift``, ``scan_in`` has a minimum input delay of 4 ns and
+needs no cell, and ``scan_out`` keeps 0 ns. The class ends at +0.145 ns at
+fast in both modes, on the path into a lockup latch of chain 6.
 
 Scan hops within one clock
 --------------------------
@@ -304,59 +339,69 @@ to the latest one leaves these hops only the residual skew.
 The Q net of a scan flop usually feeds the flop's logic as well. In route-6
 hold repair put a 1 ns delay cell on such a shared net, a bank's ``s2_half``
 ahead of 32 bits of merge logic, and broke setup there by 0.36 ns. Before hold
-repair at the clock-tree stage and in every repair round after routing, each
-hop that fails hold at the repair's margin on a shared net therefore gets an
-``sg13g2_buf_1`` of its own in front of SCD (``SCAN_HOP_CELL``). The delay
-cells then go between the shared net and that buffer and load the scan path
-alone. In route-7 the clock-tree stage isolated 58 hops and the three repair
-rounds after routing found none to isolate.
+repair at the clock-tree stage, after global routing and in every repair round
+after routing, each hop that fails hold at the repair's margin on a shared net
+therefore gets an ``sg13g2_buf_1`` of its own in front of SCD
+(``SCAN_HOP_CELL``). The delay cells then go between the shared net and that
+buffer and load the scan path alone. In route-10 the clock-tree stage isolated
+54 hops, the repair after global routing 4 and the repair rounds after routing
+31 (25 in the first ``func`` round, 6 in the second and none in ``shift``). The
+89 buffers take 646 um2 and count under ``scan_isolation``.
 
-Before repair, 33 of 5,386 hops failed at fast, the worst by 0.159 ns, and
-repair added 58 delay cells (947 um2). Of these, 34 drive an isolation buffer
-and 23 drive their SCD pin alone. The 23 come from the hold repair after global
-routing, which has no isolation step. One cell, at the clock-tree stage on
-``xbar/bank[1].slots[9]``, drives a gate of ``bank[1].update`` as well as its
-isolation buffer. Every one of the 58 captures in the scan unit or a bank,
-whose clocks pass through clock gates.
+Before repair, 3 of 5,419 hops failed at fast, the worst by 0.021 ns, and
+repair added 26 delay cells (425 um2). The clock-tree stage added 10 of them,
+the repair after global routing 3 and the rounds after routing 13. Of the 26,
+18 drive an isolation buffer and 8 drive their SCD pin alone. Seven of the
+eight follow a spare flop, whose Q feeds nothing but the next scan input, so
+that hop has no shared net. The eighth, from the clock-tree stage on the hop
+into ``bank[5].update/wdata1[20]``, hangs on the shared Q net but drives the
+SCD pin alone. The other 71 isolated hops needed no delay cell behind their
+buffer. The cells are spread over the units, and a bank's write data into
+``settings`` is the largest group.
 
-.. list-table:: Hold-fix cells on scan hops within clk_core by unit, route-7
+.. list-table:: Hold-fix cells on scan hops within clk_core by unit, route-10
    :header-rows: 1
    :widths: 60 40
 
    * - launching unit to capturing unit
      - cells
-   * - ``xbar`` to ``bank[k].update``
-     - 20
-   * - ``settings`` to ``bank[k].update``
-     - 11
-   * - ``xbar`` to ``scan``
-     - 9
-   * - ``bank[k].update`` to a neighbouring bank (2 and 3 to 1, 7 to 6)
-     - 9
-   * - ``fifo`` to ``scan``
-     - 5
+   * - ``bank[k].update`` to ``settings``
+     - 6
+   * - a spare flop to ``bank[k].update``
+     - 4
+   * - a spare flop to ``scan``
+     - 3
+   * - ``scan`` to ``xbar``
+     - 3
+   * - ``scan`` to ``fifo``
+     - 3
+   * - ``bank[k].update`` to ``xbar``
+     - 3
    * - others
      - 4
 
 Same clock within a unit
 ------------------------
 
-Paths inside one clock rely on the tree's skew. Only the bank pipelines needed
-cells, seven on the paths from the crossbar's queue slots (``slots[8]`` and
-``slots[9]``) into the first pipeline stage (``s1_early``, ``s1_half``,
-``s1_write``), which sit behind the bank's clock gate. Four endpoints failed
-before repair, the worst by 0.057 ns, and the class ends at +0.043 ns at fast.
+Paths inside one clock rely on the tree's skew. None failed at fast before
+repair, the least slack being +0.118 ns (``same:settings``). Only the FIFO's
+result outputs needed cells, eight on ``res_data`` bits from the shift repair
+round after routing, because in ``shift`` they hold for 0 ns after the test
+clock's mean arrival, which clk_rd's tree leads. ``same:fifo`` ends at
++0.138 ns in ``func`` and +0.083 ns in ``shift`` at fast. Sign-off's
++0.067 ns on ``res_data[6]`` is on the same path.
 
 
 Hold-fix cells against the budget
 =================================
 
 The plan set the budget by source from the placed design, 8% of 624,000 um2.
-Route-7 used 223 cells and 3,642 um2, all ``sg13g2_dlygate4sd3_1``. That is
-0.54% of its 668,543 um2 of standard cells against a limit of 53,483 um2, and
-none of that area is unnamed.
+Route-10 used 740 cells and 11,276 um2, which are 651
+``sg13g2_dlygate4sd3_1`` and the 89 ``sg13g2_buf_1`` that isolate scan hops.
+That is 1.61% of its 701,387 um2 of standard cells against a limit of
+56,111 um2, and none of that area is unnamed.
 
-.. list-table:: Hold-fix area against the plan's budget, route-7
+.. list-table:: Hold-fix area against the plan's budget, route-10
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -366,38 +411,40 @@ none of that area is unnamed.
      - area (um2)
    * - SRAM pins (``sram_in``)
      - 13,600
-     - 146
-     - 2,384
+     - 492
+     - 8,034
    * - crossings (``rate_conv``, ``synchronisers``)
+     - 2,000
+     - 116
+     - 1,894
+   * - scan hops (``scan_lockup``, ``scan_chain``, ``scan_isolation``)
+     - 3,000
+     - 123
+     - 1,201
+   * - through-bus (``thru_bus``)
      - 2,000
      - 1
      - 16
-   * - scan hops (``scan_lockup``, ``scan_chain``)
-     - 3,000
-     - 69
-     - 1,127
-   * - through-bus (``thru_bus``)
-     - 2,000
-     - 0
-     - 0
    * - other (``same:*``) and reserve
      - 29,400
-     - 7
-     - 114
+     - 8
+     - 131
    * - total
      - about 50,000
-     - 223
-     - 3,642
+     - 740
+     - 11,276
 
-The check counts every cell that hold repair names ``holdN`` and any other
-delay cell unless it delays a clock, so it leaves out the four root delay cells
-of clk_tdc and clk_rd. It does not count the 58 scan-hop isolation buffers
-(``sg13g2_buf_1``, 421 um2) either, since they are neither. With them the scan
-hops would take 1,548 um2 and the total 4,062 um2, 0.61% of the standard-cell
-area.
+The crossings come close to their 2,000 um2, and all but one of their cells
+come from the shift repair round after routing. The check counts every cell
+that hold repair names ``holdN``, any other delay cell unless it delays a
+clock, and the scan-hop isolation buffers. The four root delay cells of
+clk_tdc and clk_rd delay clocks and are left out. The 495 spare cells
+(6,227 um2) are skipped, so they neither count as hold-fix cells nor raise
+the standard-cell area that sets the limit.
 
 The plan expected one or two delay cells on each of the 416 driven SRAM pins.
-With the lead in place, repair needed 146 on 400 timed pins.
+With the lead in place, repair needed 492 on 400 timed pins, and their worst
+paths end at 270 of them.
 
 
 What a change would cost
@@ -408,40 +455,42 @@ trees and before any repair, and time hold at fast again. Clock shifts are
 made in the timer, as source latency at a clock port, and the SRAM lead is
 removed by lengthening the last wire into each SRAM clock pin until the pin
 arrives at its bank's mean. A trial hold repair (``repair_timing -hold`` with
-the flow's 0.03 ns margin, at fast alone and in one mode) then counts the
+the flow's 0.08 ns margin, at fast alone and in one mode) then counts the
 cells.
 
-On the unchanged database the trial adds 147 cells (2,400 um2) in ``func``.
-At the same point in route-7 the flow's own repair added 127 cells
-(2,074 um2), after setup repair and after the 58 isolation buffers, which the
-trial does without. The trial therefore runs about 20 cells high, and we read
+On the unchanged database the trial adds 384 cells (6,271 um2) in ``func``.
+At the same point in route-10 the flow's own repair added 336 cells
+(5,487 um2), after setup repair and after the 54 isolation buffers, which the
+trial does without. The trial therefore runs about 50 cells high, and we read
 its figures as differences between rows rather than as counts the flow would
 reach. The final count differs again, because the repairs after routing add
-cells (223 at the end of route-7).
+cells (651 delay cells at the end of route-10).
 
-In route-7 the changes cost as follows. The generated table "Hold at fast
+In route-10 the changes cost as follows. The generated table "Hold at fast
 before repair with one measure changed" gives every figure.
 
-* Without the SRAM lead, 109 more SRAM pins fail (174 of 400), the worst by
-  0.250 ns, and the trial repair needs 249 more cells (4,067 um2). Each of
+* Without the SRAM lead, 134 more SRAM pins fail (226 of 400), the worst by
+  0.238 ns, and the trial repair needs 342 more cells (5,585 um2). Each of
   those cells also adds to the setup path of an SRAM input.
 * With clk_tdc 0.3 ns ahead of clk_core, ``func`` loses only the phase
-  sampler (-0.240 ns, two more cells), because the multicycle protects the
+  sampler (-0.220 ns, one more cell), because the multicycle protects the
   link words. ``shift`` has no multicycle, and 153 of the 154 ``rate_conv``
-  endpoints fail by up to 0.262 ns, for 242 more cells (3,952 um2).
-* With clk_tdc 0.3 ns behind, hold costs nothing. The setup cost of that shift
-  is outside this report.
-* Without the multicycle but with clk_tdc matched, the link words hold by
-  +0.038 ns and need no cell. Together with clk_tdc 0.3 ns ahead, ``func``
-  then fails like ``shift`` above (153 endpoints, 242 more cells).
-* Without clk_rd's root delay, ``shift`` fails on 204 more endpoints. Of
-  these, 129 are on the through-bus (the worst at ``thru_out_data[0]``, by
-  0.635 ns), 69 are in the FIFO (the worst at ``res_data[61]``, by 0.654 ns)
-  and six are first stages of the FIFO's synchronisers (the worst by
-  0.691 ns). The trial repair needs 615 more cells (10,043 um2).
+  endpoints fail by up to 0.220 ns, for 207 more cells (3,380 um2).
+* With clk_tdc 0.3 ns behind, hold costs nothing (the trial needs one cell
+  fewer in each mode). The setup cost of that shift is outside this report.
+* Without the multicycle but with clk_tdc matched, the link words hold by at
+  least +0.080 ns and the trial needs no more cells. Together with clk_tdc
+  0.3 ns ahead, ``func`` then fails like ``shift`` above (153 endpoints,
+  207 more cells).
+* Without clk_rd's root delay, ``shift`` fails on 203 more endpoints. Of
+  these, 129 are on the through-bus (the worst at ``thru_out_valid``, by
+  0.481 ns) and 69 are in the FIFO (the worst at ``res_data[60]``, by
+  0.475 ns). The FIFO's synchronisers go from one failing endpoint to six,
+  the worst a first stage by 0.617 ns. The trial repair needs 510 more cells
+  (8,328 um2).
 
 Every one of these alone would still fit inside the 8% budget. The largest,
-clk_rd without its root delay, adds about 1.5% of the standard-cell area. The
+clk_rd without its root delay, adds about 1.2% of the standard-cell area. The
 measures matter more for where the cells would go: on the SRAM inputs, on the
 link word of the rate converter and on the result and through-bus ports, each
 of which is a setup or port-budget path too.
@@ -463,7 +512,7 @@ Method and limits
 * The clock-tree stage saves its database once the trees, the SRAM leads and
   the root delays are in place, before it reads the constraints again on the
   built trees and before setup repair, scan-hop isolation and hold repair.
-  Route-7's report reads that database as the flow wrote it.
+  Route-10's report reads that database as the flow wrote it.
 * Changes are made in the timer, not by building the tree again, and only
   hold is measured.
 * The trial repair works at fast alone, in one mode, without setup repair and
@@ -477,8 +526,8 @@ Regenerating
 writes the tables below, naming the run. It reads the final database with its
 three SPEF files and ``build/flow/5_cts_tree.odb``, and ``HOLD_FINAL`` and
 ``HOLD_TREE`` point it at copies. It runs eighteen OpenROAD sessions of two
-threads, two at a time, which took about three minutes for route-7.
-``make check-holdfix`` gives the class table of the hold-fix cells alone.
+threads, two at a time. ``make check-holdfix`` gives the class table of the
+hold-fix cells alone.
 
 
 Tables of the last run

@@ -5,8 +5,8 @@ Integration notes
 chip places four copies of it side by side under the pixel array. These notes
 are for the chip team that places, connects, times and supplies the copies. The
 ports and their behaviour are in the interface document, and the plan gives the
-reasons behind the numbers here. Figures come from run route-7, the last
-signed-off build, unless a section says otherwise.
+reasons behind the numbers here. Figures come from run route-10, the build of
+release 1.1, unless a section says otherwise.
 
 Outline and tiling
 ------------------
@@ -19,7 +19,7 @@ this with its item ``pin_short_edge``. The outline is fixed at RTL freeze, so
 the copies can be tiled before the block is final.
 
 Every pin is on Metal2, on the north or south edge, at least two tracks
-(0.96 um) apart. In route-7 the groups of pins take the spans below, measured
+(0.96 um) apart. In route-10 the groups of pins take the spans below, measured
 in um from the west corner as in the pin table.
 
 .. list-table::
@@ -47,18 +47,19 @@ in um from the west corner as in the pin table.
      - south
      - 1,049.18 to 1,172.26
 
-The abstract's obstructions cover Metal1 to TopMetal1. In route-7 they span
-x = 1.30 to 2,091.51 um, so a 1.3 um strip along the west edge and a 5.6 um
+The abstract's obstructions cover Metal1 to TopMetal1. In route-10 they span
+x = 1.30 to 2,093.43 um, so a 1.3 um strip along the west edge and a 3.7 um
 strip along the east edge are left open to the chip's router.
 
 Pins
 ----
 
-The table is generated from the abstract by ``make views`` and shows route-7's
-pins. Spans are in um along the edge, measured from its west corner. Where the
-spans of two buses overlap, their pins are interleaved. The TDC lanes, for
-example, are laid out lane by lane, so ``tdc_valid``, ``tdc_type``,
-``tdc_pixel`` and ``tdc_code`` share one stretch of the north edge, and
+The table is generated from the abstract by ``make views`` and shows route-10's
+pins, which are those of every build since route-7. Spans are in um along the
+edge, measured from its west corner. Where the spans of two buses overlap,
+their pins are interleaved. The TDC lanes, for example, are laid out lane by
+lane, so ``tdc_valid``, ``tdc_type``, ``tdc_pixel`` and ``tdc_code`` share one
+stretch of the north edge, and
 ``scan_in`` and ``scan_out`` alternate in the same way on the south edge.
 
 .. include:: ../views/hist_engine_pins.rst
@@ -77,7 +78,7 @@ y = 11.12 to 1,296.76 um. The SRAM array supply ``VDDARRAY`` is joined to
 the chip's grid.
 
 On the sign-off workload at the typical corner (1.2 V, 25 C) in functional
-mode, one copy takes 58.0 mW in route-7, so four copies take about 232 mW.
+mode, one copy takes 60.3 mW in route-10, so four copies take about 241 mW.
 
 .. list-table::
    :header-rows: 1
@@ -85,21 +86,22 @@ mode, one copy takes 58.0 mW in route-7, so four copies take about 232 mW.
    * - part
      - power (mW)
    * - clock network
-     - 20.5
+     - 21.4
    * - flops and latches
-     - 26.6
+     - 26.4
    * - combinational logic
-     - 7.0
+     - 8.6
    * - SRAM macros
      - 3.9
    * - total
-     - 58.0
+     - 60.3
 
-Leakage is 0.01 mW of the total. The activity comes from a simulation without
-cell delays, so glitch power is not included.
+The clock network counts every cell that drives a clock net, the clock gates
+included. Leakage is 0.01 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is not included.
 
-The static drop in route-7 is 0.25% on ``VDD`` (3.0 mV) and 0.24% on ``VSS``
-(2.85 mV) at that power. The figure assumes an ideal supply along the full
+The static drop in route-10 is 0.17% on ``VDD`` (2.07 mV) and 0.14% on ``VSS``
+(1.66 mV) at that power. The figure assumes an ideal supply along the full
 length of every TopMetal1 strap, so the chip's TopMetal2 straps must tap each
 of the 55 straps. A sparser chip grid adds its own drop, and the 3% limit per
 rail is shared between the block and the chip.
@@ -115,8 +117,10 @@ arrival at the ports. ``clk_rd`` is asynchronous to both.
 
 ``clk_core`` enters at the north centre of the spine, so its far sinks at the
 west and east ends of the lower SRAM channels are equally far from the port.
-Route-7 builds the trees below, with insertion measured from the clock port to
-the latest sink. The limits are 2.7 ns of insertion and 0.5 ns of skew.
+The port drives a single ``sg13g2_buf_16`` beside the pin, the root of the
+block's clock trunk. Route-10 builds the trees below, with insertion measured
+from the clock port to the latest sink. The limits are 2.7 ns of insertion and
+0.5 ns of skew.
 
 .. list-table::
    :header-rows: 1
@@ -128,26 +132,27 @@ the latest sink. The limits are 2.7 ns of insertion and 0.5 ns of skew.
      - insertion, fast (ns)
      - skew, fast (ns)
    * - ``clk_core``
-     - 4,908
-     - 2.357
-     - 0.458
-     - 1.076
-     - 0.224
+     - 4,941
+     - 2.230
+     - 0.444
+     - 1.048
+     - 0.213
    * - ``clk_tdc``
      - 156
-     - 2.197
+     - 2.043
      - 0.022
-     - 0.949
+     - 0.887
      - 0.015
    * - ``clk_rd``
      - 354
-     - 2.228
-     - 0.166
-     - 0.962
-     - 0.076
+     - 1.952
+     - 0.158
+     - 0.855
+     - 0.074
 
-The mean insertion of ``clk_tdc`` is 0.042 ns later than ``clk_core``'s at the
-slow corner and 0.020 ns earlier at the fast corner.
+The mean insertion of ``clk_tdc`` is 0.037 ns earlier than ``clk_core``'s at
+the slow corner and 0.097 ns earlier at the fast corner. The ``clk_core`` sinks
+include the 33 spare flops (see Spare cells).
 
 Each reset is asynchronous at the port and is synchronised inside the block, on
 assertion and on release. Each must stay low for at least four rising edges of
@@ -162,8 +167,9 @@ Every flop is on one of eight chains. Each chain starts and ends at its own
 pair of pins on the south edge, with ``scan_in[k]`` beside ``scan_out[k]``, and
 the pairs follow ``scan_en`` from chain 0 in the west. The chains are stitched
 in the flow, so only the final netlist has them, and ``scan_out`` is 0 in the
-RTL. In route-7 they hold 5,398 flops. Chains 2 and 6 leave ``clk_core`` for
-another clock and come back, with a lockup latch at each change of clock.
+RTL. In route-10 they hold 5,431 flops, the 33 spare flops among them. Chains
+2 and 6 leave ``clk_core`` for another clock and come back, with a lockup latch
+at each change of clock.
 
 .. list-table::
    :header-rows: 1
@@ -172,22 +178,22 @@ another clock and come back, with a lockup latch at each change of clock.
      - flops
      - lockup latches
      - clocks along the chain
-   * - 0, 1, 4, 5
-     - 675
+   * - 0, 1, 3, 4, 5
+     - 679
      - 0
      - ``clk_core``
    * - 2
-     - 675
+     - 679
      - 2
      - ``clk_core``, ``clk_tdc``, ``clk_core``
-   * - 3, 7
-     - 674
-     - 0
-     - ``clk_core``
    * - 6
-     - 675
+     - 679
      - 2
      - ``clk_core``, ``clk_rd``, ``clk_core``
+   * - 7
+     - 678
+     - 0
+     - ``clk_core``
 
 A shift goes as follows:
 
@@ -197,12 +203,41 @@ A shift goes as follows:
    ``clk_tdc`` and ``clk_rd`` together. Each rising edge moves every chain by
    one flop, taking ``scan_in[k]`` into chain k and showing its next bit on
    ``scan_out[k]``.
-3. A full load or unload takes 675 edges, 27.0 us at 25 MHz.
+3. A full load or unload takes 679 edges, 27.2 us at 25 MHz.
 4. With the clocks stopped again, the chip drives ``scan_en`` low.
 
 ``scan_en`` is held constant in each signed-off mode and is not timed against
 any clock, so it must only change while the clocks are stopped. The block has
 no capture mode of its own.
+
+Spare cells
+-----------
+
+The block carries 33 clusters of unused cells for a functional fix in metal
+only. Each cluster holds 15 cells of 188.7 um2 in all, and every logic cell of
+the block lies within 150 um of a cluster in a straight line (142.2 um at
+most in route-10). The clusters take 6,227 um2, 1% of the standard-cell area.
+They sit on a grid of 3 by 7 over the spine and 3 along the middle of each
+SRAM channel. The plan gives the mix and its reasons (section Spare cells).
+
+Every spare instance is named ``spare_N_CELL_K``, with N the cluster. The
+gates have every input on one of the cluster's tie cells and their outputs
+open, and they are marked dont_touch, so no repair has sized or moved them. A
+fix disconnects a gate input from its tie and connects the new nets on
+Metal2 and above.
+
+The spare flop of each cluster (``sg13g2_sdfrbpq_1``) is a member of a scan
+chain, clocked from a nearby ``clk_core`` leaf, with D tied low and
+``RESET_B`` tied high. A fix that uses it keeps its place on the chain, so
+the scan ports and chain lengths stay as stated under Scan. In functional mode
+it holds 0 and drives only the next flop's scan input. The spare cells count
+neither as hold-fix cells nor as standard-cell area in the own hold-fix check.
+
+The tables below are generated from route-10's final database by ``make
+spare-table`` (``flow/scripts/spares_table.tcl``). The place of a cluster is
+the middle of its cells, in um from the block's lower left corner.
+
+.. include:: spare_cells_table.rst
 
 Port budgets
 ------------
@@ -248,8 +283,8 @@ driven by, or drives, the equivalent of an ``sg13g2_buf_4`` into 15 fF.
      - 10 ns each way, input minimum 4 ns
 
 The timing models turn these budgets into constraints at the ports, which
-include the insertion delay of the block's own clock trees. In route-7's fast
-model, for example, ``tdc_code[0]`` must be held 0.78 ns after the ``clk_tdc``
+include the insertion delay of the block's own clock trees. In route-10's fast
+model, for example, ``tdc_code[0]`` must be held 0.72 ns after the ``clk_tdc``
 edge at the port and ``thru_in_data[0]`` 0.51 ns after ``clk_rd``.
 The chip therefore balances its clocks to the block's clock ports, not to the
 registers.
@@ -257,11 +292,14 @@ registers.
 Hold closure
 ------------
 
-Route-7 meets hold in both modes at every corner, with a worst slack of
-+0.030 ns at the fast corner on an SRAM data input and +0.084 ns at the slow
-corner. The repair adds 223 buffers and delay cells of 3,641.5 um2 (0.54% of
-the standard-cell area, against a budget of 8%), of which 2,384 um2 sit on the
-SRAM input pins and 1,127 um2 on the scan shift paths. The report *hist_engine
+Route-10 meets hold in both modes at every corner. The worst slack is
++0.067 ns at the fast corner in shift mode, on the output ``res_data[6]``, and
++0.079 ns in functional mode, on a scan hop. At the slow corner it is
++0.164 ns. The repair adds 740 buffers and delay cells of 11,276 um2 (1.61% of
+the standard-cell area, against a budget of 8%), of which 8,034 um2 sit on the
+SRAM input pins, 1,796 um2 on the rate converter's load and 1,201 um2 on the
+scan shift paths, the 89 buffers that isolate scan hops included. Hold is
+repaired 0.08 ns above zero from the clock-tree stage on. The report *hist_engine
 hold closure* describes how the repair was kept this small, and hold at the
 chip's ports must be checked with the fast model (see Port budgets).
 
@@ -282,44 +320,182 @@ they are committed. The netlist, GDS and SPEF stay build products.
    * - file
      - content
      - committed
-     - size in route-7
+     - size in route-10
    * - ``hist_engine.lef``
      - abstract with pins, antenna figures and the obstructions of every
        used layer
      - yes
-     - 194 kB
+     - 193 kB
    * - ``hist_engine_slow.lib``, ``_typ``, ``_fast``
      - timing model of the functional mode at each corner
      - yes
      - 383 kB each
-   * - ``hist_engine.func.sdc``, ``hist_engine.shift.sdc``
-     - the block's constraints in each mode
+   * - ``hist_engine_shift_slow.lib``, ``_shift_fast``
+     - timing model of scan shift at slow and fast
      - yes
-     - 6.5 and 2.4 kB
+     - 1.05 MB each
+   * - ``hist_engine.func.sdc``, ``hist_engine.shift.sdc``
+     - the block's constraints in each mode, in plain SDC
+     - yes
+     - 7.9 and 3.6 kB
    * - ``hist_engine_pins.rst``
      - the pin table above
      - yes
      - 2.2 kB
    * - ``hist_engine.v``
-     - final netlist with the scan chains
+     - final netlist with the scan chains and spare cells
      - no
-     - 7.6 MB
+     - 7.9 MB
    * - ``hist_engine.gds``
      - layout, SRAM macros included
      - no
-     - 47.6 MB
+     - 49.6 MB
    * - ``hist_engine_slow.spef``, ``_typ``, ``_fast``
      - extraction with capacitance times 1.12, 1.0 and 0.88
      - no
-     - 40.8 MB each
+     - 42.7 MB each
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in an OpenROAD session of its own with only that
 corner's libraries and parasitics loaded. With several corners loaded, the fast
 model would take the slow clock-to-output and hide hold misses at the top. The
-models are written from the functional SDC without its ``set_driving_cell``,
-which would otherwise be counted into every arc from a clock port. Both SDC
-files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so they
-read only where that command is installed.
+models are written from the mode's flow SDC without its ``set_driving_cell``,
+which would otherwise be counted into every arc from a clock port.
+
+In shift mode one test clock, ``scan_clk``, is defined on all three clock
+ports. The shift models therefore carry each port's arcs three times, once
+against each clock pin and with the same values. They hold only when the chip
+drives the three pins from one test clock with matched arrival, as the shift
+SDC assumes.
+
+SDC views
+~~~~~~~~~
+
+The flow SDC files set every port budget against the mean clock arrival at the
+block's registers, through ``at_mean_arrival`` of the sign-off command's
+``sdc.tcl``. That helper exists only where the sign-off command is installed,
+and it picks a different register before and after the clock tree and at each
+corner. The SDC views hold the same constraints in plain SDC, which any timer
+reads with the netlist and SPEF.
+
+``flow/scripts/views_sdc.tcl`` writes them. It runs the flow SDC command by
+command in OpenSTA on the final netlist, with the slow and fast parasitics
+loaded together, and copies every command and comment. The rest is written
+out as it comes out in that session:
+
+- The line that sources the helper becomes ``set_propagated_clock
+  [all_clocks]``, since the helper propagates every clock once the tree is
+  built.
+- Each ``at_mean_arrival CLOCK`` becomes ``-clock CLOCK -reference_pin
+  [get_pins {INSTANCE/CLK}]`` on the register that the helper picks.
+- A variable is replaced by its query (``[get_ports {tdc_valid* ...}]``), and
+  an ``if`` block by its body where the condition holds (the lockup latch
+  exceptions in functional mode).
+
+Any other Tcl stops the script, so a new construct in a flow SDC needs a plain
+form there first. Design rules such as ``set_max_transition`` and every
+exception pass unchanged, each exception with the comment above it. The second
+line of a view names its flow SDC, the last commit of that SDC and its scripts
+(marked "with local changes" where they differ from it) and the build
+(``VIEW_RUN``, by default the build folder).
+
+The session is OpenSTA on the netlist, as a chip timer would set it up, and
+not OpenROAD on the database. The two differ in clock arrival by under a
+picosecond. On route-9 that was enough for the helper to pick another
+``scan_clk`` register when the view check read the flow SDC, and the check
+failed with port slacks 0.85 ps apart.
+
+With one corner loaded, ``at_mean_arrival`` takes the register nearest that
+corner's mean. In route-10 the register nearest the slow mean of ``clk_core``
+sits 37 ps off the mean at fast. A budget fitted at slow as a plain number
+would be worse still, since the mean ``clk_core`` arrival is 2.121 ns at slow
+and 0.951 ns at fast, and the 1.2 ns between them would hide input and output
+hold at fast. A view can name only one register, so it is picked with both
+corners loaded, where the helper takes the register nearest the mean at both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register in route-10
+     - off the mean at slow
+     - at fast
+   * - ``clk_core``
+     - ``bank[5].update/early[1].value[5]$_SDFFE_PP0P_``
+     - +0.8 ps
+     - -0.7 ps
+   * - ``clk_tdc``
+     - ``link/lane_code[66]$_DFF_P_``
+     - +0.6 ps
+     - -0.9 ps
+   * - ``clk_rd``
+     - ``thru/out_data[9]$_DFF_P_``
+     - -1.7 ps
+     - +1.6 ps
+   * - ``scan_clk``
+     - ``bank[6].update/wdata2[12]$_DFF_P_``
+     - -0.2 ps
+     - +0.3 ps
+
+Sign-off compares the committed SDC views with the rebuilt ones word for word,
+header included. They must therefore be renewed with the default ``VIEW_RUN``
+once the flow SDC files and their scripts are committed, and committed on
+their own.
+
+Checking the SDC views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` (part of ``make checks``, after ``make views``) reads each
+committed SDC view at slow and at fast in a fresh OpenSTA session, with only
+the Liberty of that corner (standard cells and SRAM), the netlist
+``build/views/hist_engine.v`` and that corner's SPEF. It fails on a
+``source`` line, on a command outside standard SDC, on a Tcl variable or a
+bracketed command other than an object query, on an exception without a
+comment above it, and on any error or warning while reading. It then takes the
+worst setup and hold slack of the paths from each input and to each output,
+and compares them with two readings of the flow SDC, with the sign-off helper,
+on the same netlist and SPEF:
+
+- With both corners loaded, where the helper picks the view's registers. The
+  constraints are the same, so the slacks must agree within 0.5 ps, half the
+  picosecond to which the budgets are written.
+- At each corner alone, as sign-off reads it. The helper then picks that
+  corner's own register, and the slacks must agree within 5 ps, which a
+  register picked for the other corner alone (37 ps) would exceed.
+
+On route-10 the views agree as follows, over 500 ports in each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - both corners loaded
+     - one corner, as sign-off
+   * - func
+     - slow
+     - 0.000 ps
+     - 0.855 ps (``rst_core_n`` setup)
+   * - func
+     - fast
+     - 0.000 ps
+     - 1.669 ps (``res_valid`` setup)
+   * - shift
+     - slow
+     - 0.000 ps
+     - 0.222 ps (``tdc_code[30]`` setup)
+   * - shift
+     - fast
+     - 0.000 ps
+     - 0.327 ps (``tdc_code[60]`` setup)
+
+``VIEWS_SDC_DIR``, ``VIEWS_NETLIST`` and ``VIEWS_SPEF`` (with ``%`` for the
+corner) point the check at other copies, for example ``build/flow/final.v``
+and ``build/flow/final_%.spef``. ``make check-views-bad`` runs it on the
+small scan netlist in ``tests/cases/checks`` with a view that still sources
+the helper and has a scan input budget 0.2 ns off, and needs no build.
 
 Antenna figures
 ~~~~~~~~~~~~~~~
@@ -330,19 +506,19 @@ abstract instead of placing a diode on each input, so the chip repairs only the
 nets that need it:
 
 - ``ANTENNAGATEAREA``, the gate area of the cells on the port's net, from the
-  kit's cell LEF. On an input this is the input buffer, on ``clk_core`` the two
+  kit's cell LEF. On an input this is the input buffer, on ``clk_core`` the
   ``sg13g2_buf_16`` of its root.
 - ``ANTENNADIFFAREA``, the diffusion of the output driver, and of the antenna
-  diode where the block's own repair placed one on the net (12 inputs in
-  route-7).
+  diode where the block's own repair placed one on the net (16 inputs in
+  route-10).
 - ``ANTENNAPARTIALMETALAREA`` for each layer, the routed wire of the port's net
   inside the block. Overlapping shapes are counted twice, so the figure is
   slightly high.
 
-For example, route-7's ``scan_en`` has a gate area of 0.1807 um2 (one
-``sg13g2_buf_1``) and 3.23, 1.62 and 3.60 um2 of wire on Metal2, Metal3 and
-Metal4.
-``res_data[0]`` has a diffusion area of 0.7086 um2. The gate areas of the
-inputs range from 0.1092 to 2.9016 um2 (``clk_core``). The views target reads
-the finished abstract back into OpenROAD and stops if a pin holds another gate
-or diffusion area than the one written.
+For example, route-10's ``scan_en`` has a gate area of 0.2132 um2 and 0.28,
+1.33 and 6.46 um2 of wire on Metal2, Metal3 and Metal4. ``res_data[0]`` has a
+diffusion area of 0.7086 um2. The gate areas of the inputs range from 0.1092
+(``clk_rd``) to 1.4508 um2 (``clk_core``, its root ``sg13g2_buf_16``). The
+views target reads the finished abstract back into OpenROAD and stops if a pin
+holds another gate or diffusion area than the one written.
+

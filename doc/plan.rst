@@ -1062,10 +1062,11 @@ gate moves to the centre of its registers, and the scan unit's gate, which fed
 free registers are cut by location into ten groups of about 233, each with a
 buf_16 root at its centre. The trunk then runs from a buf_16 at the pin to six
 buf_16 taps, each at the centre of up to four trunk sinks, and from the taps to
-a buf_8 beside every clock gate and to the ten free roots. The trunk nets carry
-a rule of double width and double spacing on Metal4 and Metal5, and the global
-router keeps every clock net that drives no register pin on Metal4 and Metal5,
-the builder's inner nets included. The placement estimate of those nets takes
+a buf_8 beside every clock gate and to the ten free roots. The global router
+keeps every clock net that drives no register pin on Metal4 and Metal5, the
+builder's inner nets included. The trunk nets carry no non-default rule: with
+double width and double spacing, route-8's post-route rounds stopped on them
+(DRT-0206), so the trunk routes at the layers' own width. The placement estimate of those nets takes
 Metal4's wire, since the platform's clock wire is four times as resistive and
 made the far taps look 0.5 ns late.
 
