@@ -224,30 +224,37 @@ test or run that covers it now.
        transitions, repaired 10% inside every limit (15% after routing).
        Setup margins by stage of 0.5, 0.4, 0.35 and 0.35 ns, and a hold
        margin of 0.08 ns from the clock stage on (plan, section Design rules).
-     - Route-9, sign-off: setup +0.349 ns at slow and hold +0.079 ns at fast in the flow's
-       final timing; the sign-off command has not run on it yet.
+     - Route-10, sign-off: setup +0.341 ns at slow (clk_core; clk_rd
+       +0.636 ns, clk_tdc +5.800 ns) and hold +0.079 ns (func) and +0.067 ns
+       (shift) at fast. The same path is still the worst setup path.
    * - D2
      - ``bank[7].update/ram/macro/B_DIN[7]`` had a 0.5927 ns edge against the
        macro's 0.5952 ns at slow.
      - medium
      - The repair margins above hold every pin, SRAM pins included, 10%
-       inside its Liberty or macro limit. The final report lists the closest
-       pins as a fraction of their limit.
-     - Route-9, ``design_rules.txt`` in its record: missed, with one scan-unit net at 99.2% of
-       0.69 ns and SRAM ``B_DIN`` pins at up to 94.5% of their limit.
+       inside its Liberty or macro limit. Each post-route round also buffers
+       every SRAM input within 15% of its limit and sizes up the driver of
+       any other such pin, and a last round only sizes drivers up. The final
+       report lists the closest pins as a fraction of their limit.
+     - Route-10, ``design_rules.txt`` in its record: SRAM pins at most 84.7%
+       of their limit, other pins at most 24.6% of the Liberty limit (89.3%
+       of the SDC's 0.69 ns). Route-9, before the round changes, had SRAM
+       pins at 94.5%.
    * - D3
      - clk_core skew 0.458 of 0.5 ns and insertion 2.357 of 2.7 ns. The port
        net carried 174 fF, a ``buf_8`` leaf of the builder drove 351 fF, and
        a bank register's clock passed 12 cells over 1.9 mm.
      - medium
      - A trunk from a buf_16 at the pin through six buf_16 taps to a feed
-       beside every gate and to ten free roots, on Metal4 and Metal5 under a
-       double-width, double-spaced rule. The builder grows the trees below.
-       Balancing chains grow together and are timed once a round.
-     - Route-9, own clock check: not run yet. The flow's report on the routed
-       database gives 2.274 ns of insertion and 0.431 ns of skew at slow
-       (2.155 and 0.340 ns at the clock stage), so both aims are missed. The
-       rule itself was dropped after route-8 (DRT-0206 on its trunk nets).
+       beside every gate and to ten free roots, on Metal4 and Metal5. The
+       builder grows the trees below. Balancing chains grow together and are
+       timed once a round. A double-width, double-spaced rule on the trunk
+       was dropped after route-8 (DRT-0206 on its nets).
+     - Route-10, own clock check at slow: insertion 2.230 ns and skew
+       0.444 ns (aims 2.2 and 0.40 ns missed), SRAM lead 0.090 to 0.188 ns
+       (aim 0.15 to 0.22 ns missed), clk_rd 1.952 and 0.158 ns, clk_tdc
+       -0.037 ns off clk_core's mean. The clock stage takes 5 minutes
+       instead of 22.
    * - D4
      - The layout had no spare cells, so a functional fix after tape-out
        would need every mask.
@@ -255,10 +262,10 @@ test or run that covers it now.
      - 33 clusters of 15 cells (1% of the cell area) over the spine and
        channels, every cell within 150 um, gates tied and dont_touch, one
        scan flop each on the chains (plan, section Spare cells).
-     - Route-9 placed, stitched (5,431 flops in chains of 678 and 679) and
-       routed with them; the floorplan check passes on its placement.
-       Sign-off equivalence, structure and gate simulation passed on a trial
-       placement with the spares; on route-9 they have not run yet.
+     - Route-10, sign-off with the spare cells in: equivalence, LVS, gate
+       simulation, constraint and clock checks and every own check pass, the
+       chains hold 5,431 flops in lengths of 678 and 679. The generated table
+       is in the integration notes, section Spare cells.
    * - D5
      - Both committed SDC views sourced the sign-off command's ``sdc.tcl`` by
        its machine path and called ``at_mean_arrival``, so a chip timer could
@@ -267,9 +274,10 @@ test or run that covers it now.
      - The views are written as plain SDC with ``-reference_pin`` on the
        register that the helper picks with slow and fast loaded. Shift models
        at slow and fast are committed and held by the rebuilt check.
-     - ``make check-views`` and its bad case
-       (``make check-views-bad``): passes on views written from route-7's build; the
-       committed views are not yet renewed from route-9.
+     - ``make check-views`` and its bad case (``make check-views-bad``) on
+       route-10's committed views: every port slack within 0.000 ps of the
+       flow SDC's with both corners loaded and within 1.7 ps at each corner
+       alone. The rebuilt check holds the views and the shift models.
    * - D6
      - The hold-fix check left out the 58 scan-hop isolation buffers
        (421 um2) of route-7.
@@ -277,8 +285,10 @@ test or run that covers it now.
      - They are a class of their own in the check and the hold closure
        report, and the check fails on an isolation buffer that is misnamed or
        not alone in front of a scan input. Spare cells are skipped.
-     - ``make check-holdfix`` ``make check-holdfix-bad``: on route-7 with the new class, 281 cells and
-       0.61% of the cell area, every item passing.
+     - ``make check-holdfix`` and ``make check-holdfix-bad`` on route-10: 89
+       isolation buffers (646 um2) in their class, 740 cells and 1.61% of
+       the cell area in all, every item passing. The resizer's own repair
+       buffers in front of a scan input are listed apart.
    * - D7
      - The clock stage and global placement held two copies of one proc
        (``split_locations``, ``split_loads``), and the clock stage the buffer
@@ -286,7 +296,7 @@ test or run that covers it now.
      - low
      - One ``split_by_location`` and one ``bypass_buffer`` in
        ``flow/scripts/load.tcl``.
-     - Route-9 built with them.
+     - Route-10 built with them.
 
 The first review also found that the SRAM input pins need one or two delay
 cells each rather than one, up to 13,600 um2 on 416 pins, which is inside the

@@ -51,10 +51,14 @@ Run clean-4 cloned commit 9932ba8 into an empty folder and ran ``make
 finish`` there with ``NUM_CORES=8`` and an empty ``HOME`` (49 minutes). Its
 final DEF is byte for byte equal to route-9's.
 
-Not done on route-9: the sign-off command (``make signoff SIGNOFF_ARGS=--record``),
-the renewed hand-off views, the own checks, the hold closure report, the
-stricter antenna deck and a clean-clone sign-off. Release 1.0 therefore stays
-the signed-off release.
+Later, ``make signoff SIGNOFF_ARGS=--record`` ran on route-9's build in the
+clean clone, with 3ee3144 and views renewed from that build (neither
+committed). The sign-off command gave SIGNOFF PASS, but two own checks failed,
+``views/shift/slow/ports`` (port slacks 0.85 ps apart against 0.5 ps) and
+``holdfix_isolation`` (15 repair buffers taken for renamed isolation buffers).
+Both were faults of the view writer and the check, and route-10 fixed them
+together with the pins near their slew limits (``route-10.rst``). Route-9 was
+not released.
 
 Excerpts: ``route-9/flow_slack.txt``, ``route-9/design_rules.txt``,
 ``route-9/clock_tree.txt``, ``route-9/eco_rounds.txt``, ``route-9/routed.png``.

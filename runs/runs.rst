@@ -172,7 +172,8 @@ in brackets. Placement runs use ideal clocks.
      - :doc:`route-8`
    * - route-9
      - 2026-12-24
-     - GDS, flow's final timing; sign-off not run yet
+     - GDS; sign-off passed in a clean clone of 3ee3144, two own checks
+       failed (view port slacks 0.85 ps apart, hold-fix isolation rule)
      - +0.349 (clk_core)
      - 0
      - +0.079 (fast)
@@ -191,3 +192,13 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 711,760 (55.5%)
      - :doc:`route-9`
+   * - route-10
+     - 2026-12-24
+     - sign-off, SIGNOFF PASS and every own check; release 1.1
+     - +0.341 (clk_core)
+     - 0
+     - +0.067 (fast, shift)
+     - 0
+     - 0
+     - 712,018 (55.5%)
+     - :doc:`route-10`
