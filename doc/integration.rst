@@ -449,7 +449,8 @@ Checking the SDC views
 
 ``make check-views`` (part of ``make checks``, after ``make views``) reads each
 committed SDC view at slow and at fast in a fresh OpenSTA session, with only
-the Liberty of that corner (standard cells and SRAM), the netlist
+the Liberty files that sign-off reads at that corner (the flow platform's copy
+of the kit's standard cells, and the kit's SRAM), the netlist
 ``build/views/hist_engine.v`` and that corner's SPEF. It fails on a
 ``source`` line, on a command outside standard SDC, on a Tcl variable or a
 bracketed command other than an object query, on an exception without a

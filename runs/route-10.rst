@@ -165,10 +165,17 @@ ratios of 200.19 and 200.01 against 200, nearly all of it Metal4. That help
 lets a ratio up to 220 stand. ``make`` does not run the deck, and it was not
 shown to catch a planted fault.
 
+``signoff run signoff/hist_engine.toml --release`` on route-10's build gave
+SIGNOFF PASS with 31 checks passed, the record check among them, and frozen,
+levels and faults with nothing to judge.
+
 Run clean-5 cloned commit 0044f91 into an empty folder and ran ``make
-signoff`` there (see the runs table). ``signoff run signoff/hist_engine.toml
---release`` on route-10's build gave SIGNOFF PASS with 31 checks passed, the
-record check among them, and frozen, levels and faults with nothing to judge.
+signoff`` there with ``NUM_CORES=8`` and an empty ``HOME`` (71 minutes, of
+which 49 in the flow's stages and 5 in the clock stage). Its final DEF is byte
+for byte route-10's. The sign-off command gave SIGNOFF PASS with 31 checks
+passed, its record check found all 18 items of ``runs/signoff.csv`` repeated,
+and every own check passed. ``signoff run --release`` in the clone then gave
+SIGNOFF PASS, 31 checks passed.
 
 Excerpts: ``route-10/signoff_summary.txt``, ``route-10/own_checks.txt``,
 ``route-10/flow_slack.txt``, ``route-10/design_rules.txt``,

@@ -202,3 +202,14 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 712,018 (55.5%)
      - :doc:`route-10`
+   * - clean-5
+     - 2026-12-24
+     - sign-off from a clean clone of 0044f91 (``make signoff``), final DEF
+       identical to route-10's, SIGNOFF PASS with the record repeated
+     - +0.341 (clk_core)
+     - 0
+     - +0.067 (fast, shift)
+     - 0
+     - 0
+     - 712,018 (55.5%)
+     - :doc:`route-10`
