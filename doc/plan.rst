@@ -1173,9 +1173,19 @@ on an SRAM ``DOUT``). It is a flow setting instead (``DRV_MARGIN`` and
 ``GRT_DRV_MARGIN`` and ``ECO_DRV_MARGIN``), applied by ``repair_design`` at
 placement, after global routing and in each post-route round. Route-8 repaired
 10% inside at global routing, and 154 pins came out over the 0.69 ns limit
-once detailed routing had lengthened their nets, hence the wider margin there. The finished block is judged against
-10% below every limit, and the final report lists the pins closest to their
-limits as a fraction of them (``design_rules.txt``).
+once detailed routing had lengthened their nets, hence the wider margin there.
+The finished block is judged against 10% below every limit, and the final
+report lists the pins closest to their limits as a fraction of them
+(``design_rules.txt``).
+
+``repair_design`` stops at the violators, so after routing each round also
+reads from the timer every pin within 15% of its slew limit at slow or fast.
+An SRAM input among them gets a buffer beside it, and any other such pin's
+driver takes the next drive strength. The last round only sizes drivers up,
+because a round times the nets that it makes without parasitics: in a
+route-10 trial, ``repair_design`` in the shift round put a ``buf_1`` 400 um
+from its load, at 1.50 ns. On route-10 the closest SRAM pin is at 84.7% of
+its limit and the closest other pin at 89% of the SDC's 0.69 ns.
 
 The setup margins of the repair steps fall from stage to stage, since each
 estimate comes closer to the routed wires. Placement times ideal clocks and
