@@ -24,8 +24,10 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_db $database
-read_constraints $::env(HOLD_SDC)
-set_propagated_clock [all_clocks]
+
+# Parasitics come before the SDC, as in sign-off: at_mean_arrival picks its
+# reference registers while the SDC is read, and on unannotated arrivals it
+# picked one that put res_data[6]'s output hold 16 ps above sign-off's (route-10).
 if {$spef ne ""} {
     read_parasitics $spef
     set parasitics "extracted, [file tail $spef]"
@@ -35,6 +37,8 @@ if {$spef ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+read_constraints $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
 
 proc mean {values} {
     if {![llength $values]} {

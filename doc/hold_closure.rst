@@ -18,9 +18,9 @@ for what is left. Every figure below is from run route-10 unless another run
 is named. In route-10 the worst final hold slack between registers is
 +0.079 ns at fast, +0.124 ns at typical and +0.164 ns at slow, each time on a
 scan hop. It is the same in ``func`` and ``shift`` and equals sign-off's
-register hold slack at each corner. Sign-off's worst hold slack overall,
-+0.067 ns at fast in ``shift``, is the output hold of ``res_data[6]``, where
-our timing gives +0.083 ns. We have not traced the difference between the two.
+register hold slack at each corner. The worst hold slack overall, +0.067 ns at
+fast in ``shift``, is the output hold of ``res_data[6]``, and equals
+sign-off's too.
 
 
 Path classes
@@ -262,7 +262,7 @@ TDC input ports
 The TDC lanes are held 0.8 ns after the clk_tdc edge, counted from the mean
 arrival at the link registers (the plan, section Port budgets). That covers the
 registers' hold time, the uncertainty and their skew to the mean, with
-+0.794 ns left at fast before repair. In ``shift`` the functional inputs are
++0.796 ns left at fast before repair. In ``shift`` the functional inputs are
 held 4 ns.
 
 Through-bus
@@ -273,9 +273,9 @@ placed in the southern third of the die, 0.9 to 1.3 mm south of the north
 pins, and that wire covers hold. In ``func`` the class binds inside the bus,
 from stage one to the output stage, with +0.151 ns at fast before repair. In
 ``shift`` it binds at the ``thru_out_*`` ports, which hold for 0 ns after the
-test clock's mean arrival, with +0.128 ns. The class got one cell, on
+test clock's mean arrival, with +0.087 ns. The class got one cell, on
 ``thru_out_valid`` in the shift repair round after routing, and ends at
-+0.143 ns in ``func`` and +0.088 ns in ``shift``.
++0.139 ns in ``func`` and +0.072 ns in ``shift``.
 
 FIFO and reset synchronisers
 ----------------------------
@@ -319,8 +319,8 @@ and come from ``func``, where the functional SDC times the scan ports as
 clk_core ports with minimum input and output delays of 0. The chains begin and
 end close to their ports (chains 1 to 7 at ``fifo/storage`` flops within
 0.1 mm of them), so the port wires add little delay. The cells were added at
-the clock-tree stage, where the class had eight failing endpoints before
-repair, the worst by 0.086 ns from ``scan_in[3]``. No cell sits on
+the clock-tree stage, where the class had seven failing endpoints before
+repair, the worst by 0.045 ns from ``scan_in[3]``. No cell sits on
 ``scan_out``. In ``shift``, ``scan_in`` has a minimum input delay of 4 ns and
 needs no cell, and ``scan_out`` keeps 0 ns. The class ends at +0.145 ns at
 fast in both modes, on the path into a lockup latch of chain 6.
@@ -388,8 +388,8 @@ repair, the least slack being +0.118 ns (``same:settings``). Only the FIFO's
 result outputs needed cells, eight on ``res_data`` bits from the shift repair
 round after routing, because in ``shift`` they hold for 0 ns after the test
 clock's mean arrival, which clk_rd's tree leads. ``same:fifo`` ends at
-+0.138 ns in ``func`` and +0.083 ns in ``shift`` at fast. Sign-off's
-+0.067 ns on ``res_data[6]`` is on the same path.
++0.138 ns in ``func`` and +0.067 ns in ``shift`` at fast, the latter on
+``res_data[6]``, as sign-off reads it.
 
 
 Hold-fix cells against the budget
@@ -445,6 +445,14 @@ the standard-cell area that sets the limit.
 The plan expected one or two delay cells on each of the 416 driven SRAM pins.
 With the lead in place, repair needed 492 on 400 timed pins, and their worst
 paths end at 270 of them.
+
+The post-route rounds read the SDC before the extraction
+(``flow/scripts/eco.tcl``), so ``at_mean_arrival`` picks its reference
+registers there on unannotated arrivals. Their port budgets therefore differ
+from sign-off's by a few picoseconds. The shift round ended at +0.080 ns of
+hold by its own timing, ``res_data[6]`` included, where sign-off reads
++0.067 ns on that output. Register-to-register paths are not affected. A later
+build should read the extraction first.
 
 
 What a change would cost
@@ -503,6 +511,12 @@ about two asynchronous clocks.
 Method and limits
 =================
 
+* Parasitics are read before the constraints, as sign-off reads them, since
+  ``at_mean_arrival`` picks its reference registers while the SDC is read.
+  Read the other way round, the pick fell on unannotated arrivals and put the
+  output hold of ``res_data[6]`` at +0.083 ns where sign-off has +0.067 ns.
+  The flow's post-route rounds still read them the other way round (see
+  Hold-fix cells against the budget).
 * The database right after the clock trees is timed with parasitics estimated
   from placement, as the clock-tree stage sees it. The final database is timed
   with its extracted SPEF at each corner (typical with the kit's typical
