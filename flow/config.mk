@@ -115,8 +115,15 @@ export CLOCK_MIN_ROUTING_LAYER = Metal4
 
 # The SRAM clock pins lead their bank's flops by this much at slow, inside
 # the 0.5 ns skew limit, and clk_tdc's mean arrival is held this close to
-# clk_core's.
+# clk_core's. The plan's aim for the lead on the routed database is 0.15 to
+# 0.22 ns. Global routing sets it again to SRAM_CLOCK_LEAD_GRT on its routes
+# (global_route.tcl): the aim's middle, 0.185 ns, less the 0.02 to 0.045 ns by
+# which route-10's lead grew from the global routes to the routed
+# extraction, plus the 0.035 ns (mean over the eight banks) by which chains
+# grown on placement estimates fell short of a 0.16 ns target on the routes
+# in route-11's trial.
 export SRAM_CLOCK_LEAD = 0.2
+export SRAM_CLOCK_LEAD_GRT = 0.19
 export CLOCK_SKEW_LIMIT = 0.5
 export CLOCK_MATCH = 0.1
 

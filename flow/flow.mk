@@ -146,18 +146,19 @@ CTS_SETTINGS = CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER C
 
 $(BUILD)/cts.key: $(BUILD)/4_place.odb FORCE
 	@$(STAMP) $@ "$(call settings,$(CTS_SETTINGS))" $< \
-		flow/scripts/cts.tcl flow/hist_engine.func.sdc $(COMMON)
+		flow/scripts/cts.tcl flow/scripts/clocks.tcl flow/hist_engine.func.sdc $(COMMON)
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.key
 	$(call run_stage,cts.tcl,$(BUILD)/4_place.odb,5_cts)
 
 # Global routing and antenna repair on its routes
 GRT_SETTINGS = DIODE_CELL GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER \
-	GRT_SETUP_MARGIN HOLD_SLACK_MARGIN GRT_DRV_MARGIN SCAN_HOP_CELL
+	GRT_SETUP_MARGIN HOLD_SLACK_MARGIN GRT_DRV_MARGIN SCAN_HOP_CELL SRAM_CLOCK_LEAD_GRT CLOCK_SKEW_LIMIT CLOCK_MATCH \
+	GATE_DELAY_CELL CLOCK_TRUNK_DELAY_CELL
 
 $(BUILD)/grt.key: $(BUILD)/5_cts.odb FORCE
 	@$(STAMP) $@ "$(call settings,$(GRT_SETTINGS))" $< \
-		flow/scripts/global_route.tcl flow/hist_engine.func.sdc $(COMMON)
+		flow/scripts/global_route.tcl flow/scripts/clocks.tcl flow/hist_engine.func.sdc $(COMMON)
 
 $(BUILD)/6_grt.odb: $(BUILD)/grt.key
 	$(call run_stage,global_route.tcl,$(BUILD)/5_cts.odb,6_grt)

@@ -9,11 +9,6 @@ if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
 }
 
 set failures 0
-proc report_item {item ok detail} {
-    global failures
-    puts [format "check %s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-    if {!$ok} { incr failures }
-}
 
 if {[file extension $::env(FLOW_IN)] eq ".def"} {
     read_lefs
@@ -25,7 +20,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
-proc microns {value} { return [expr {$value / double($::dbu)}] }
 
 # Core: the rows' extent
 set core [$block getCoreArea]

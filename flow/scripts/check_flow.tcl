@@ -4,11 +4,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set failures 0
-proc report_item {item ok detail} {
-    global failures
-    puts [format "check %s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-    if {!$ok} { incr failures }
-}
 
 read_libraries
 read_db $::env(FLOW_IN)

@@ -19,6 +19,15 @@ stage_start eco
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(FLOW_IN)
+
+# Extracted parasitics of the routed wires, read at both corners before the
+# SDC, as sign-off reads them: the SDC's port budgets take their reference
+# registers from the mean clock arrival, which the wires move. In route-10,
+# read the other way round, the shift round timed res_data[6]'s hold against
+# another register and closed it at +0.080 ns, where sign-off read +0.067 ns.
+# The parasitics come from a session of its own (extract.tcl), since
+# extraction here would leave wires that the detailed router refuses.
+read_corner_spefs $::env(ECO_SPEF)
 read_constraints $::env(FLOW_SDC)
 if {$::env(ECO_MODE) eq "func"} {
     free_scan_enable
@@ -36,11 +45,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Extracted parasitics of the routed wires, read at both corners. They come
-# from a session of its own (extract.tcl), since extraction here would leave
-# wires that the detailed router refuses.
-read_corner_spefs $::env(ECO_SPEF)
 
 # Timing before the round, in the mode of this round's SDC
 proc slack_line {label} {

@@ -3,9 +3,10 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 stage_start finish
 
+# Antenna repair and fill need no timing, so the SDC is read only once the
+# extraction is, for the reports
 set ::clock_tree_built 1
-load_stage $::env(FLOW_IN)
-set_propagated_clock [all_clocks]
+load_stage $::env(FLOW_IN) 0
 set reports $::env(FLOW_REPORTS)
 
 # Antenna repair
@@ -40,9 +41,12 @@ write_verilog [file rootname $final].v
 
 # Reports on extracted parasitics
 # final.spef holds the nominal extraction for hand-off; the reports read
-# each corner's own, as sign-off does.
+# each corner's own, and then the SDC, as sign-off does.
 extract_corners [file rootname $final]
 read_corner_spefs [file rootname $final]
+read_constraints $::env(FLOW_SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
 report_stage route
 wire_summary $reports/route_wires.txt
 foreach net {VDD VSS} {

@@ -1,12 +1,17 @@
 # Antenna cells at the SRAM pins, global routing, antenna repair and reports
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/clocks.tcl
 stage_start global_route
 
 set ::clock_tree_built 1
 load_stage $::env(FLOW_IN)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Delay chains of the clock stage, set again on the global routes (Clock
+# branches on the global routes, below)
+puts "global_route: [remove_delay_chains] delay buffers of the clock stage removed"
 
 # Antenna cells at the SRAM pins
 # The SRAM abstract has no antenna values, so the router cannot protect nets
@@ -59,8 +64,33 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 pin_access
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion.rpt
+proc route_globally {} {
+    global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion.rpt
+}
+route_globally
+
+# Clock branches on the global routes
+# The clock stage balances the clk_core branches and sets the SRAM lead on
+# placement estimates. In route-10 the branch means then spread over 0.16 ns
+# at slow on the global routes and 0.22 ns once routed, against 0.085 ns as
+# the clock stage measured them: the free roots' chains of up to eleven
+# buf_16 ran slower than estimated, and branches balanced early came out
+# late. The SRAM lead at bank[4] fell to 0.06 ns. The chains of the clock
+# stage therefore go before global routing (above). The branches and then
+# the lead are measured on the routes, each chain grows on placement
+# estimates by what its pins lack (clocks.tcl), and the design is routed
+# again after each step. The lead's target is SRAM_CLOCK_LEAD_GRT
+# (config.mk).
+set ::clock_measure global_routing
+estimate_parasitics -global_routing
+balance_branches grt
+detailed_placement
+route_globally
+estimate_parasitics -global_routing
+set_sram_lead grt $::env(SRAM_CLOCK_LEAD_GRT)
+detailed_placement
+route_globally
 
 # Repair on the global routes
 # Nets that run round an SRAM come out longer than placement estimated, so

@@ -61,11 +61,16 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
 }
 
-proc load_stage {db_file} {
+# A stage's libraries, database and settings, and with CONSTRAINTS at 1 the
+# SDC of FLOW_SDC with scan_en left free. A stage that times extracted
+# parasitics reads them first and the SDC after them (read_constraints).
+proc load_stage {db_file {constraints 1}} {
     read_libraries
     read_db $db_file
-    read_constraints $::env(FLOW_SDC)
-    free_scan_enable
+    if {$constraints} {
+        read_constraints $::env(FLOW_SDC)
+        free_scan_enable
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
 
     # Clock nets that drive no register pin are routed from
@@ -113,6 +118,40 @@ proc block_instances {} {
         }
     }
     return $found
+}
+
+# Database helpers shared by the stages and checks
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "no master $name"
+    }
+    return $master
+}
+
+# An instance's centre, in database units
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Database units in microns
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# One line of a check script, counted in ::failures when it fails
+proc report_item {item ok detail} {
+    global failures
+    puts [format "check %s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    if {!$ok} { incr failures }
 }
 
 # Pins cut into groups by their instances' places, across the wider side
@@ -326,11 +365,11 @@ proc hold_buffer_source {inst} {
     return "other"
 }
 
-# Timing reports of a stage, with scan_en held at 0 as in the functional SDC
-proc report_stage {stage} {
+# Worst path of every clock and path group at each corner, and the WNS and
+# TNS table STAGE_slack.txt, in the mode that the caller has set
+proc report_slack {stage} {
     set reports $::env(FLOW_REPORTS)
     file mkdir $reports
-    set_case_analysis 0 [get_ports scan_en]
     set scenes {slow fast}
 
     # Worst path of every clock and path group
@@ -360,6 +399,14 @@ proc report_stage {stage} {
         }
     }
     close $summary
+}
+
+# Timing reports of a stage, with scan_en held at 0 as in the functional SDC
+proc report_stage {stage} {
+    set reports $::env(FLOW_REPORTS)
+    file mkdir $reports
+    set_case_analysis 0 [get_ports scan_en]
+    report_slack $stage
 
     report_clock_trees $reports/${stage}_clocks.txt
 

@@ -33,50 +33,7 @@ set_case_analysis 0 [get_ports scan_en]
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
-# Worst path of every clock and path group, setup at slow and hold at fast
-set scenes {slow fast}
-foreach scene $scenes {
-    report_checks -path_delay max -scenes $scene -group_path_count 1 \
-        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
-        > $reports/place_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 1 \
-        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
-        > $reports/place_hold_$scene.rpt
-}
-
-# WNS and TNS by path group and corner
-proc group_slack {group scene side} {
-    set worst ""
-    set total 0.0
-    set count 0
-    foreach path [find_timing_paths -path_group [list $group] -scenes $scene -path_delay $side \
-                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr count
-        }
-    }
-    return [list $worst $total $count]
-}
-
-set summary [open $reports/place_slack.txt w]
-puts $summary [format "%-14s %-6s %-6s %10s %10s %10s" group corner check wns_ns tns_ns failing]
-foreach group [sta::path_group_names] {
-    if {$group eq "unconstrained"} continue
-    foreach scene $scenes {
-        foreach side {max min} {
-            lassign [group_slack $group $scene $side] worst total count
-            if {$worst eq ""} continue
-            set check [expr {$side eq "max" ? "setup" : "hold"}]
-            set line [format "%-14s %-6s %-6s %10.3f %10.3f %10d" $group $scene $check $worst $total $count]
-            puts $summary $line
-            puts "slack $line"
-        }
-    }
-}
-close $summary
+report_slack place
 
 # Cells and area by unit, from the instance path. Cells that the flow added
 # (port, repair and hold buffers, ties) sit at the top level.

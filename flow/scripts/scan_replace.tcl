@@ -18,14 +18,6 @@ if {$scan_enable eq "NULL"} {
     error "scan_en drives no net"
 }
 
-proc find_master {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "no master $name"
-    }
-    return $master
-}
-
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {

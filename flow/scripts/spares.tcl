@@ -8,20 +8,6 @@ load_stage $::env(FLOW_IN)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc microns {value} { return [expr {$value / double($::dbu)}] }
-
-proc find_master {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "no master $name"
-    }
-    return $master
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Standard cells of the design, macros aside
 set cell_area 0.0

@@ -10,26 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
-proc find_master {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "no master $name"
-    }
-    return $master
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_port {net} {
     while {1} {
