@@ -7,8 +7,9 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Rows 1 to 9 are the faults that review showed. The
 fixed plan was reviewed again and rows R1 to R4 are the cases found then. Rows
 C1 to C5 come from reading the worst paths, clock tree, placement and hold-fix
-table of the signed-off layout of run route-5, and rows D1 to D7 from the
-same reading of route-7 for the next release. Every fix below is in the plan
+table of the signed-off layout of run route-5, rows D1 to D7 from the
+same reading of route-7 for the next release, and row D8 from route-10's
+sign-off. Every fix below is in the plan
 or in the flow. Tests are runs of ``tb/hist_engine_tb.sv`` selected
 with ``+test=NAME``, all passing in the sign-off bench. Every row names the
 test or run that covers it now.
@@ -254,7 +255,10 @@ test or run that covers it now.
        0.444 ns (aims 2.2 and 0.40 ns missed), SRAM lead 0.090 to 0.188 ns
        (aim 0.15 to 0.22 ns missed), clk_rd 1.952 and 0.158 ns, clk_tdc
        -0.037 ns off clk_core's mean. The clock stage takes 5 minutes
-       instead of 22.
+       instead of 22. Route-11, with the branches and the lead set again on
+       the global routes (plan, section Clock trees): insertion 2.150 ns and
+       skew 0.360 ns (both aims met), lead 0.098 to 0.191 ns (missed), but
+       setup +0.287 ns at slow (run record route-11).
    * - D4
      - The layout had no spare cells, so a functional fix after tape-out
        would need every mask.
@@ -295,8 +299,26 @@ test or run that covers it now.
        bypass twice.
      - low
      - One ``split_by_location`` and one ``bypass_buffer`` in
-       ``flow/scripts/load.tcl``.
-     - Route-10 built with them.
+       ``flow/scripts/load.tcl``. After release 1.1 the copies of
+       ``find_master``, ``centre``, ``driver_of``, ``microns``,
+       ``report_item`` and the slack tables went there too, and the clock
+       procedures that the clock stage and global routing share are in
+       ``flow/scripts/clocks.tcl``.
+     - Route-10 built with the first two, route-11 with all of them.
+       ``duplicates`` lists no pair of flow scripts with identical lines;
+       four pairs of the same shape with other names remain.
+   * - D8
+     - Route-10's post-route rounds and final report read the SDC before the
+       extraction, so the mean-arrival helper picked their port reference
+       registers on unannotated arrivals: the shift round closed output hold
+       at +0.080 ns by its own timing, where sign-off read +0.067 ns on
+       ``res_data[6]``.
+     - low
+     - The rounds and the final report read each corner's extraction first
+       and the SDC after it, as sign-off does.
+     - Route-11: the shift round ended at +0.079 ns and sign-off reads
+       +0.083 ns of output hold (``res_data[4]``), +0.079 ns in all at fast
+       in shift mode.
 
 The first review also found that the SRAM input pins need one or two delay
 cells each rather than one, up to 13,600 um2 on 416 pins, which is inside the

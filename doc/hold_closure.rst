@@ -451,8 +451,9 @@ The post-route rounds read the SDC before the extraction
 registers there on unannotated arrivals. Their port budgets therefore differ
 from sign-off's by a few picoseconds. The shift round ended at +0.080 ns of
 hold by its own timing, ``res_data[6]`` included, where sign-off reads
-+0.067 ns on that output. Register-to-register paths are not affected. A later
-build should read the extraction first.
++0.067 ns on that output. Register-to-register paths are not affected. The
+flow after release 1.1 reads the extraction first; in its build, run route-11,
+the shift round ended at +0.079 ns and sign-off reads +0.083 ns of output hold.
 
 
 What a change would cost
@@ -515,8 +516,8 @@ Method and limits
   ``at_mean_arrival`` picks its reference registers while the SDC is read.
   Read the other way round, the pick fell on unannotated arrivals and put the
   output hold of ``res_data[6]`` at +0.083 ns where sign-off has +0.067 ns.
-  The flow's post-route rounds still read them the other way round (see
-  Hold-fix cells against the budget).
+  Route-10's post-route rounds still read them the other way round (see
+  Hold-fix cells against the budget); the flow after release 1.1 does not.
 * The database right after the clock trees is timed with parasitics estimated
   from placement, as the clock-tree stage sees it. The final database is timed
   with its extracted SPEF at each corner (typical with the kit's typical

@@ -1084,6 +1084,21 @@ a round, which took the stage from 22 to 5 minutes. The SRAM clock pins then
 get their lead, and clk_tdc and clk_rd are delayed at their roots to clk_core's
 mean (clk_rd for shift mode, where one test clock drives all three trees).
 
+Global routing sets the branches and the lead again (``flow/scripts/global_route.tcl``).
+On route-10's global routes the branch means at slow spread over 0.16 ns, and
+over 0.22 ns once routed, where the clock stage had measured 0.085 ns: the free
+roots' chains of up to eleven buf_16 ran slower than their placement estimate,
+so branches balanced early came out late, and the SRAM lead fell to 0.09 ns at
+bank[4]. The stage therefore takes the clock stage's chains out before it
+routes, measures the branch means on its routes, grows each chain by what its
+branch lacks against the latest one, routes again, and does the same for the
+SRAM lead. The chains are timed on placement estimates: grown on the routes
+themselves, with incremental routing, they stopped the resizer with EST-0104
+(inconsistent parasitics state). The lead's target on the routes is 0.19 ns,
+the aim's middle less the 0.02 to 0.045 ns by which the lead grew from route-10's
+global routes to its routed extraction, plus the 0.035 ns by which chains grown
+on placement estimates fell short on the routes in route-11's trial.
+
 Power grid
 ==========
 

@@ -213,3 +213,15 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 712,018 (55.5%)
      - :doc:`route-10`
+   * - route-11
+     - 2026-12-24
+     - sign-off, SIGNOFF PASS and every own check; clock branches and SRAM
+       lead set again on the global routes; not a release (setup and one SRAM
+       input's slew margin short of their aims)
+     - +0.287 (clk_core)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 709,400 (55.4%)
+     - :doc:`route-11`
