@@ -148,12 +148,22 @@ The run is ``make -f flow/flow.mk finish`` with ``NUM_CORES=8`` on commit
 extra routes, detailed routing 12 minutes), then ``make -f flow/flow.mk
 views-update`` and ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS with
 30 checks passed (``route-11/signoff_summary.txt``) and every own check
-passing (``route-11/own_checks.txt``). The stricter antenna deck was not run
-on this GDS.
+passing (``route-11/own_checks.txt``). ``signoff run
+signoff/hist_engine.toml --release`` on commit cf9cb71, which holds the
+renewed views and record, gave SIGNOFF PASS with 31 checks passed, the record
+among them.
+
+Checks run by hand
+------------------
+
+The stricter copy of the kit's antenna deck that the sign-off command's help
+gives (section closing, ihp-sg13g2) ran on route-11's GDS in 11 minutes and
+marks nothing (``route-11/strict_antenna.txt``), where it marked two nets at
+ratios of 200.19 and 200.01 on route-10's. ``make`` does not run it.
 
 Excerpts: ``route-11/signoff_summary.txt``, ``route-11/own_checks.txt``,
 ``route-11/flow_slack.txt``, ``route-11/design_rules.txt``,
 ``route-11/clock_tree.txt``, ``route-11/eco_rounds.txt``,
 ``route-11/holdfix_by_class.txt``, ``route-11/worst_setup_func_slow.txt``,
 ``route-11/worst_hold_func_fast.txt``, ``route-11/worst_hold_shift_fast.txt``,
-``route-11/routed.png``.
+``route-11/strict_antenna.txt``, ``route-11/routed.png``.
