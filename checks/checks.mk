@@ -2,7 +2,9 @@
 # has a check-NAME-bad that runs it on a small bad case and expects it to fail.
 
 FLOW_HOME ?= /opt/orfs/flow
-PDK_ROOT ?= /opt/pdk
+# Exported, since the gate-level checks' scripts read it: run clean-6, from a
+# shell without PDK_ROOT, failed check-xstate and check-scan-shift on it
+export PDK_ROOT ?= /opt/pdk
 
 CHECKS_OUT = build/checks
 CHECKS_CASES = tests/cases/checks

@@ -153,6 +153,19 @@ signoff/hist_engine.toml --release`` on commit cf9cb71, which holds the
 renewed views and record, gave SIGNOFF PASS with 31 checks passed, the record
 among them.
 
+Run clean-6 cloned commit 05ac3ad into an empty folder and ran ``make finish
+views`` there (``NUM_CORES=8``, an empty ``HOME``, 62 minutes, beside other
+runs). Its final DEF is byte for byte route-11's. The clone was then moved on
+to cf9cb71, whose changes after 05ac3ad are the renewed views, the sign-off
+record and documents, no input of the flow, and ``make signoff`` there rebuilt
+nothing and gave SIGNOFF PASS with 31 checks passed, the record check finding
+all 18 items of ``runs/signoff.csv`` repeated. Two own checks, ``xstate`` and
+``scan_shift``, failed there with "PDK_ROOT is not set", since that shell had
+no ``PDK_ROOT`` and ``checks/checks.mk`` did not export its default; run again
+with ``PDK_ROOT`` set they passed, as did every other own check. The makefile
+now exports it. This is not a clean-clone ``make signoff`` of one commit from
+an empty folder: the flow was built at 05ac3ad and signed off at cf9cb71.
+
 Checks run by hand
 ------------------
 

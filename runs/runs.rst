@@ -225,3 +225,15 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 709,400 (55.4%)
      - :doc:`route-11`
+   * - clean-6
+     - 2026-12-24
+     - GDS and views from a clean clone of 05ac3ad (``make finish views``),
+       final DEF identical to route-11's; then ``make signoff`` on cf9cb71,
+       SIGNOFF PASS with the record repeated
+     - +0.287 (clk_core)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 709,400 (55.4%)
+     - :doc:`route-11`
