@@ -8,8 +8,8 @@ ports and their behaviour are in the interface document, and the plan gives the
 reasons behind the numbers here. Figures come from run route-10, the build of
 release 1.1, unless a section says otherwise. Take the views of release 1.1
 from its commit, 0044f91: the views committed on the main line after it are
-those of run route-11, a later build that is not a release (run record
-route-11), and these notes were not renewed for it.
+those of later builds that are not releases (run records route-11 and
+route-12), and these notes were not renewed for them.
 
 Outline and tiling
 ------------------

@@ -237,3 +237,14 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 709,400 (55.4%)
      - :doc:`route-11`
+   * - route-12
+     - 2026-12-24
+     - sign-off, SIGNOFF PASS and every own check; the last post-route round
+       sizes SRAM inputs' drivers too; not a release (setup short of its aim)
+     - +0.287 (clk_core)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 709,403 (55.4%)
+     - :doc:`route-12`

@@ -226,10 +226,11 @@ proc upsize_cap_violators {} {
 }
 
 # Drivers of nets near their slew limits
-# Each standard-cell driver of a net with a pin in near (near_slew_pins),
-# SRAM pins aside, takes the next drive strength of its own function. Clock
-# nets, spare cells and cells kept from sizing are left alone.
-proc upsize_slew_drivers {near} {
+# Each standard-cell driver of a net with a pin in near (near_slew_pins)
+# takes the next drive strength of its own function. SRAM inputs are left to
+# buffer_macro_violators unless MACRO_INPUTS is 1. Clock nets, spare cells
+# and cells kept from sizing are left alone.
+proc upsize_slew_drivers {near {macro_inputs 0}} {
     set dont_use $::env(DONT_USE_CELLS)
     set drivers {}
     dict for {name flag} $near {
@@ -237,7 +238,7 @@ proc upsize_slew_drivers {near} {
         if {$pin eq "NULL" || $pin eq ""} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} continue
-        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} continue
+        if {!$macro_inputs && [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         foreach driver [$net getITerms] {
@@ -285,12 +286,15 @@ if {"design" in $checks} {
 # slew. Sizing a driver up keeps its net and the net's extraction, so the timer
 # reads the new slew exactly. The last round therefore only sizes the drivers
 # of nets near their slew limits up, one step a pass, until none is left or
-# none can grow.
+# none can grow. SRAM inputs count here too: in route-11 the shift round's
+# repair_design left a new sg13g2_buf_1 (wire25588) driving bank[5]'s
+# B_DIN[14] at 95.5% of the macro's 0.5952 ns, after the last round that
+# buffers SRAM inputs.
 if {"size" in $checks} {
     set near [near_slew_pins]
     puts "eco: [dict size $near] pins near their slew limits"
     for {set pass 1} {$pass <= 4 && [dict size $near]} {incr pass} {
-        set resized [upsize_slew_drivers $near]
+        set resized [upsize_slew_drivers $near 1]
         set near [near_slew_pins]
         puts "eco: pass $pass, $resized drivers sized up, [dict size $near] pins near their slew limits"
         if {!$resized} break
