@@ -240,7 +240,9 @@ test or run that covers it now.
      - Route-10, ``design_rules.txt`` in its record: SRAM pins at most 84.7%
        of their limit, other pins at most 24.6% of the Liberty limit (89.3%
        of the SDC's 0.69 ns). Route-9, before the round changes, had SRAM
-       pins at 94.5%.
+       pins at 94.5%. Route-11 left ``bank[5]`` ``B_DIN[14]`` at 95.5%
+       behind a buffer that the shift round made; since route-12 the last
+       round sizes SRAM inputs' drivers too, and the closest reads 80.4%.
    * - D3
      - clk_core skew 0.458 of 0.5 ns and insertion 2.357 of 2.7 ns. The port
        net carried 174 fF, a ``buf_8`` leaf of the builder drove 351 fF, and
