@@ -32,5 +32,7 @@ every pin 10% inside its Liberty or macro limit (met), clk_core insertion
 2.150 ns and skew 0.360 ns (met), SRAM lead 0.098 to 0.191 ns (missed).
 ``make signoff`` gave SIGNOFF PASS with 30 checks passed
 (``route-12/signoff_summary.txt``) and all 72 own check lines passed
-(``route-12/own_checks.txt``). The other excerpts are route-11's, whose
+(``route-12/own_checks.txt``). ``signoff run signoff/hist_engine.toml
+--release`` on commit c6eb06d, which holds the renewed views and record, gave
+SIGNOFF PASS with 31 checks passed. The other excerpts are route-11's, whose
 figures route-12 keeps.
