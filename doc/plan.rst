@@ -1099,6 +1099,22 @@ the aim's middle less the 0.02 to 0.045 ns by which the lead grew from route-10'
 global routes to its routed extraction, plus the 0.035 ns by which chains grown
 on placement estimates fell short on the routes in route-11's trial.
 
+Balancing branch means leaves the leaves of different branches apart: in
+route-11 and route-12 the worst setup path, from ``settings/acc_pixel[7]`` on
+free root 7 to ``mapper/map_valid[1]`` on free root 3, lost 0.25 ns to its two
+leaves' clocks and ended at +0.287 ns, with no data cell on it left to grow.
+The two functional post-route rounds (``flow/scripts/eco.tcl``) therefore
+delay a leaf that captures a path short of the round's setup margin, by
+sizing its buffer down one step at a time, before they repair setup. A step
+stands only while the setup slack into the leaf's registers grows, the slack
+out of them stays above the margin, their hold slack at either corner stays
+above the hold margin, their latest clock arrival stays at or before the
+clock's latest sink, so that insertion and skew do not grow, and the leaf's
+slow edge stays within 0.18 ns. Read on route-12's routed database, sizing
+``clkbuf_leaf_25_clk_core_free_root_3_net`` from a buf_8 to a buf_2 moves
+its sinks 0.063 ns later and the worst path to +0.368 ns, with 1.009 ns left
+on the paths out of them and hold at +0.120 ns.
+
 Power grid
 ==========
 

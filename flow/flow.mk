@@ -203,8 +203,8 @@ $$(BUILD)/6_eco_$(1).odb: $$(BUILD)/eco_$(1).key
 	$$(call run_stage,eco.tcl,$$(BUILD)/$(2).odb,6_eco_$(1))
 endef
 
-$(eval $(call eco_round,func1,6_route,func,clock design setup hold))
-$(eval $(call eco_round,func2,6_eco_func1,func,clock design setup hold))
+$(eval $(call eco_round,func1,6_route,func,clock design skew setup hold))
+$(eval $(call eco_round,func2,6_eco_func1,func,clock design skew setup hold))
 $(eval $(call eco_round,shift,6_eco_func2,shift,design hold))
 $(eval $(call eco_round,close,6_eco_shift,func,size))
 

@@ -265,6 +265,124 @@ proc upsize_slew_drivers {near {macro_inputs 0}} {
     return $resized
 }
 
+# Clock leaves that capture late
+# Setup repair sizes and buffers data paths only. In route-11 and route-12
+# the worst path, settings/acc_pixel[7] to mapper/map_valid[1] at +0.287 ns,
+# ended on a leaf of one free root 0.04 ns earlier than its launching leaf on
+# another, and no data cell on it could grow. Each clock leaf whose sinks
+# capture a path short of ECO_SETUP_MARGIN takes the next smaller buffer, one
+# step at a time, while every condition below holds after the step, and goes
+# back one step when one fails:
+#   - the worst setup slack into its sinks grows;
+#   - the worst setup slack out of its sinks stays at ECO_SETUP_MARGIN or more;
+#   - the worst hold slack into its sinks, at either corner, stays at
+#     HOLD_SLACK_MARGIN or more;
+#   - its sinks' latest arrival stays at or before the clock's latest sink as
+#     it was, so that insertion and skew do not grow;
+#   - its slew at slow stays within CLOCK_SLEW_SLOW.
+# A leaf is a clock buffer whose loads are all register clock pins. Returns
+# the number of steps taken.
+proc leaf_timing {inst} {
+    set out [get_pins -of_objects $inst -filter "direction==output"]
+    set sinks [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $out] -filter "direction==input"]]
+    set into 1e9
+    set from 1e9
+    set hold 1e9
+    set latest -1e9
+    foreach cell $sinks {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            } elseif {[get_property $pin direction] eq "input"} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $into} { set into $slack }
+                set slack [get_property $pin slack_min]
+                if {$slack ne "" && $slack < $hold} { set hold $slack }
+            } else {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $from} { set from $slack }
+            }
+        }
+    }
+    return [dict create into $into from $from hold $hold latest $latest slew [get_property $out slew_max]]
+}
+
+proc delay_capture_leaves {} {
+    set margin $::env(ECO_SETUP_MARGIN)
+    set latest {}
+    set register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clock_pins [get_full_name $pin] 1
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq ""} continue
+            if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+                dict set latest $name $arrival
+            }
+        }
+    }
+    set leaves {}
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= $margin} continue
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"]
+        if {[llength $clock_pin] != 1} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_cells -of_objects $driver]
+        if {![regexp {^sg13g2_buf_\d+$} [get_name [get_lib_cells -of_objects $inst]]]} continue
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[$db_inst isDoNotTouch] || [string match spare_* [$db_inst getName]]} continue
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+        set leaf 1
+        foreach load $loads {
+            if {![dict exists $register_clock_pins [get_full_name $load]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} continue
+        set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+        dict set leaves [get_full_name $inst] [lindex $clocks 0]
+    }
+    set steps 0
+    dict for {name clock} $leaves {
+        set inst [get_cells $name]
+        set before [leaf_timing $inst]
+        set first $before
+        while {[dict get $before into] < $margin} {
+            set master [get_name [get_lib_cells -of_objects $inst]]
+            regexp {^sg13g2_buf_(\d+)$} $master -> size
+            set smaller ""
+            foreach candidate {8 4 2 1} {
+                if {$candidate < $size && "sg13g2_buf_$candidate" ni $::env(DONT_USE_CELLS)} {
+                    set smaller sg13g2_buf_$candidate
+                    break
+                }
+            }
+            if {$smaller eq ""} break
+            replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
+            set after [leaf_timing $inst]
+            if {[dict get $after into] <= [dict get $before into]
+                    || [dict get $after from] < $margin
+                    || [dict get $after hold] < $::env(HOLD_SLACK_MARGIN)
+                    || [dict get $after latest] > [dict get $latest $clock]
+                    || [dict get $after slew] > $::env(CLOCK_SLEW_SLOW)} {
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+                break
+            }
+            set before $after
+            incr steps
+        }
+        puts [format "clock leaf %s (%s): setup into %.3f to %.3f ns, out of %.3f to %.3f, hold %.3f to %.3f, latest %.3f to %.3f, %s" \
+                  $name $clock [dict get $first into] [dict get $before into] [dict get $first from] [dict get $before from] \
+                  [dict get $first hold] [dict get $before hold] [dict get $first latest] [dict get $before latest] \
+                  [get_name [get_lib_cells -of_objects $inst]]]
+    }
+    return $steps
+}
+
 # Repairs
 # The clock nets are left alone: repair_design and repair_timing skip them.
 global_route -start_incremental
@@ -299,6 +417,9 @@ if {"size" in $checks} {
         puts "eco: pass $pass, $resized drivers sized up, [dict size $near] pins near their slew limits"
         if {!$resized} break
     }
+}
+if {"skew" in $checks} {
+    puts "eco: [delay_capture_leaves] steps of clock leaves that capture late"
 }
 if {"setup" in $checks} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
