@@ -228,6 +228,9 @@ test or run that covers it now.
      - Route-10, sign-off: setup +0.341 ns at slow (clk_core; clk_rd
        +0.636 ns, clk_tdc +5.800 ns) and hold +0.079 ns (func) and +0.067 ns
        (shift) at fast. The same path is still the worst setup path.
+       Route-13, whose functional post-route rounds also size down the
+       clock leaves that capture late (plan, section Clock trees): setup
+       +0.359 ns at slow and hold +0.080 ns at fast in both modes.
    * - D2
      - ``bank[7].update/ram/macro/B_DIN[7]`` had a 0.5927 ns edge against the
        macro's 0.5952 ns at slow.
@@ -260,7 +263,10 @@ test or run that covers it now.
        instead of 22. Route-11, with the branches and the lead set again on
        the global routes (plan, section Clock trees): insertion 2.150 ns and
        skew 0.360 ns (both aims met), lead 0.098 to 0.191 ns (missed), but
-       setup +0.287 ns at slow (run record route-11).
+       setup +0.287 ns at slow (run record route-11). Route-13 keeps those
+       trees and sizes down late-capturing leaves after routing: insertion
+       2.151 ns, skew 0.361 ns, setup +0.359 ns, lead 0.099 to 0.191 ns
+       (missed; run record route-13).
    * - D4
      - The layout had no spare cells, so a functional fix after tape-out
        would need every mask.

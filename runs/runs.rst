@@ -248,3 +248,15 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 709,403 (55.4%)
      - :doc:`route-12`
+   * - route-13
+     - 2026-12-25
+     - sign-off, SIGNOFF PASS and every own check; the functional post-route
+       rounds delay clock leaves that capture late; every aim met except the
+       SRAM lead
+     - +0.359 (clk_core)
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 709,234 (55.4%)
+     - :doc:`route-13`

@@ -1,17 +1,17 @@
 name,figure,value
 hist_engine,bench_drop_per_kupdate,27.892
 hist_engine,bench_updates_per_kcycle,4000
-hist_engine,cell_area_um2,709403
+hist_engine,cell_area_um2,709234
 hist_engine,core_area_um2,2.66931e+06
 hist_engine,die_area_um2,2.74542e+06
 hist_engine,excepted_endpoints,324
 hist_engine,exceptions,27
-hist_engine,hold_slack_ns,0.079054
+hist_engine,hold_slack_ns,0.080329
 hist_engine,max_delays_ns,6.9
 hist_engine,multicycles,1
 hist_engine,period_ns,6.944
-hist_engine,power_mw,59.9604
-hist_engine,setup_slack_ns,0.287433
+hist_engine,power_mw,59.9064
+hist_engine,setup_slack_ns,0.358932
 hist_engine,synth_cells,28444
 hist_engine,timed_endpoints,22901
-hist_engine,wire_length_um,2.74198e+06
+hist_engine,wire_length_um,2.7417e+06
