@@ -455,6 +455,15 @@ hold by its own timing, ``res_data[6]`` included, where sign-off reads
 flow after release 1.1 reads the extraction first; in its build, run route-11,
 the shift round ended at +0.079 ns and sign-off reads +0.083 ns of output hold.
 
+This report was not renewed for the builds after release 1.1. The main line's
+latest, route-13, uses 609 cells and 9,273 um2 (1.33% of the standard cells,
+none unnamed), of which 468 cells and 7,642 um2 sit on SRAM inputs, 36 cells
+on the crossings and 74 isolation buffers on scan hops, and sign-off reads
++0.080 ns of hold at fast in both modes (run record route-13, with
+``route-13/holdfix_by_class.txt``). Its functional post-route rounds size
+down clock leaves that capture late only while hold into their registers
+stays over the 0.08 ns margin.
+
 
 What a change would cost
 ========================

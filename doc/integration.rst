@@ -8,8 +8,10 @@ ports and their behaviour are in the interface document, and the plan gives the
 reasons behind the numbers here. Figures come from run route-10, the build of
 release 1.1, unless a section says otherwise. Take the views of release 1.1
 from its commit, 0044f91: the views committed on the main line after it are
-those of later builds that are not releases (run records route-11 and
-route-12), and these notes were not renewed for them.
+those of later builds that are not releases (run records route-11 to
+route-13; route-13's are on the main line now), and these notes were not
+renewed for them. Route-13 keeps route-10's outline, pins, supplies, clock
+ports and constraints; its timing figures are in its run record.
 
 Outline and tiling
 ------------------
