@@ -106,6 +106,17 @@ post-route database, by hand in a scratch session, moved those pins by 0.10
 to 0.12 ns, past the aim's upper end on three of the four; the step is
 coarser than the band, and no correction was kept.
 
+A stage-by-stage read of the chains on route-13's final database (one-off
+script, not committed) shows where the lag comes from. Global routing inserts
+each chain's buffers at its SRAM clock pin and times them there, stacked on
+one spot, and only the detailed placement after it moves them apart. Near the
+pin edge, which the SRAM input buffers and hold cells crowd, the three
+buffers of ``bank[4]``'s ``B_CLK`` chain ended up to 27 um apart, and its
+stages take 0.109, 0.121 and 0.136 ns against 0.100, 0.102 and 0.114 ns on
+the ``A_CLK`` chain, whose buffers stand within 8 um. Legalising each round's
+new buffers before the chain is timed again would show that spread to the
+chain's own sizing. That change to ``flow/scripts/clocks.tcl`` is not made.
+
 Figures
 -------
 
@@ -141,6 +152,20 @@ Figures
 passed (``route-13/signoff_summary.txt``) and all 72 own check lines passed
 (``route-13/own_checks.txt``). The three control mutants that survived
 before survive still, as listed in the verification document.
+
+Run clean-7 cloned commit 54a725a, which holds route-13's flow, views and
+record, into an empty folder and ran ``make signoff`` there with
+``NUM_CORES=8`` and an empty ``HOME`` (83 minutes, of which 61 in the flow's
+stages, beside the release check of the main checkout). Its routed database
+is byte for byte route-13's, its four post-route rounds took the same steps,
+and its final DEF is byte for byte route-13's. The sign-off command gave
+SIGNOFF PASS with 31 checks passed, its record check found all 18 items of
+``runs/signoff.csv`` repeated and its rebuilt check found the committed views
+equal to the ones it built, and all 76 own check lines passed (the four more
+than above are the GDS check's, which ``make finish`` ran before the record
+run in the main checkout). ``signoff run signoff/hist_engine.toml
+--release`` on commit 54a725a in the main checkout gave SIGNOFF PASS with 31
+checks passed.
 
 Checks run by hand
 ------------------

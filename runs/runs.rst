@@ -260,3 +260,14 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 709,234 (55.4%)
      - :doc:`route-13`
+   * - clean-7
+     - 2026-12-25
+     - sign-off from a clean clone of 54a725a (``make signoff``), final DEF
+       identical to route-13's, SIGNOFF PASS with the record repeated
+     - +0.359 (clk_core)
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 709,234 (55.4%)
+     - :doc:`route-13`
