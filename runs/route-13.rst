@@ -164,8 +164,8 @@ SIGNOFF PASS with 31 checks passed, its record check found all 18 items of
 equal to the ones it built, and all 76 own check lines passed (the four more
 than above are the GDS check's, which ``make finish`` ran before the record
 run in the main checkout). ``signoff run signoff/hist_engine.toml
---release`` on commit 54a725a in the main checkout gave SIGNOFF PASS with 31
-checks passed.
+--release`` on commit 54a725a gave SIGNOFF PASS with 31 checks passed, in the
+main checkout and again in the clone.
 
 Checks run by hand
 ------------------
