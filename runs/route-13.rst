@@ -115,7 +115,9 @@ buffers of ``bank[4]``'s ``B_CLK`` chain ended up to 27 um apart, and its
 stages take 0.109, 0.121 and 0.136 ns against 0.100, 0.102 and 0.114 ns on
 the ``A_CLK`` chain, whose buffers stand within 8 um. Legalising each round's
 new buffers before the chain is timed again would show that spread to the
-chain's own sizing. That change to ``flow/scripts/clocks.tcl`` is not made.
+chain's own sizing. Run route-14 tried that change at global routing and
+did not keep it: the chains then met their timing, but the pins of one SRAM
+stayed as far apart as before (run record route-14).
 
 Figures
 -------

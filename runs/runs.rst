@@ -271,3 +271,15 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 709,234 (55.4%)
      - :doc:`route-13`
+   * - route-14
+     - 2026-12-25
+     - trial, stopped after the first post-route round: chain buffers
+       legalised before timing at global routing; SRAM lead 0.155 to
+       0.267 ns and skew 0.432 ns on the routes, not kept
+     - +0.312 (clk_core, flow's timing)
+     - 0
+     - +0.052 (fast, flow's timing)
+     - 0
+     - 0
+     - not measured
+     - :doc:`route-14`
