@@ -36,10 +36,10 @@ the extraction of ``6_route.odb``):
      - 0.363 ns
      - 0.432 ns
 
-The chains now land as they were timed, so the lead's target on the routes,
-0.19 ns, which allowed for the chains falling short, overshoots by about
-0.04 ns, and the SRAM pins arriving early raise the skew past its 0.40 ns
-aim. Lowering the target would move every pin together, but the spread
+The chains now land closer to their timing, and the leads rose by 0.035 ns
+on average (0.166 to 0.201 ns). The lead's target on the routes, 0.19 ns,
+allowed for chains falling short, so six pins now end above the band, and
+the SRAM pins arriving early raise the skew past its 0.40 ns aim. Lowering the target would move every pin together, but the spread
 between the pins of one SRAM did not narrow: it is as wide as the aim's band
 before and after. A correction per pin on the routed wires is what the aim
 needs, and the step of one chain buffer (0.10 to 0.12 ns at slow) is coarser
