@@ -381,6 +381,40 @@ never counted.
 A reader that sees ``res_level`` = k can therefore take k records in k
 consecutive cycles with ``res_ready`` held high, unless a reset intervenes.
 
+Bit 15 of the trailer (result stall, release 1.2) tells the reader whether it
+held the scan back in this pass. The plan gives the rule in the section Records.
+A pixel starts about 30 ``clk_core`` cycles before the previous pixel's record
+is written, and needs two free entries then (one for itself and one for the
+record still in the pipeline). At the ports the rule reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - reader in this pass
+     - bit 15
+   * - ``res_level`` shows 8 at a ``clk_rd`` edge while the FIFO holds a record
+       of this pass and the pass still has a record to write (a pixel record
+       or the trailer)
+     - 1
+   * - ``res_level`` stays at 3 or less from the pass's end marker until its
+       trailer is transferred (a reader that is always ready does this)
+     - 0
+   * - at every pixel start at most six records are stored, six wait when
+       pixel 31 starts, and the reader then takes one record every 128
+       ``clk_core`` cycles, the scan's own rate
+     - 0
+   * - any other pattern
+     - 0 or 1
+
+Where the first row holds, it decides. The first pass after ``rst_core_n``
+starts from 0, and so does every pass after a trailer, so a flag set in one
+pass never shows in the next one. A ``rst_rd_n`` during the scan holds the
+write side's space at 0 until the flush handshake is done, so the scan can wait
+there even with a reader that is always ready. Such a reset can therefore set
+the flag in a pass where the table gives 0, but it never clears it. The design
+that make builds without the release 1.2 change gives 0 in every case.
+
 
 Through-bus
 ===========
@@ -428,7 +462,8 @@ low across at least four rising edges of its own clock, with that clock running
        acts. Records appear once the flush is done.
 
 A reset empties the FIFO on both sides. The records still in it are lost, and
-the scan carries on with its later records once the flush is done.
+so is a record that the scan writes while the flush runs. The scan carries on
+with its later records once the flush is done.
 
 
 Where requests meet

@@ -715,10 +715,29 @@ trailer. Bit 63 tells them apart.
        at 65535
    * - [31:16]
      - dead-time count
-   * - [15:13]
+   * - [15]
+     - result stall, 1 when the readout held the scan back in this pass
+       (release 1.2, see below)
+   * - [14:13]
      - 0
    * - [12:0]
      - active N as stored (0 stays 0)
+
+Result stall is release 1.2's change, made on the routed layout with spare cells
+(see Release 1.2 below). The design that make builds without the change gives 0
+in bit 15, as every trailer did before. The flag is set in a cycle in which a
+pixel is ready to start and waits only for FIFO credit (``active``,
+``prepared``, bins free, ``item`` below 32, ``credit`` low), or in which the
+complete trailer waits for its FIFO entry (``trailer_wait`` high,
+``trailer_reserved`` low). The trailer takes it when it is loaded into
+``fifo_wr_data``, and that load clears it. ``rst_core_n`` clears it too.
+
+The early reservation of the trailer's entry does not count. It is made while
+pixels 30 and 31 are in flight, about 145 cycles before the trailer exists, so
+waiting for it there delays nothing. Every wait that does count delays the
+trailer by its length, since a late pixel start moves every later bin. The flag
+therefore says whether the trailer was written later than it would have been
+with a reader that is always ready.
 
 
 Result FIFO
@@ -1491,3 +1510,85 @@ like any other ``clk_core`` flop, which gives 5,431 flops in chains of 678 and
 679 in route-9. The flops are not dont_touch, because the tree builder stops at
 a dont_touch sink. In functional mode a spare flop loads 0 and drives only the
 next flop's scan input, so it changes no output.
+
+Release 1.2: result-stall flag as a metal-only change
+-----------------------------------------------------
+
+Release 1.2 adds the result-stall bit of the trailer (see `Records`_) the way a
+fix after tape-out is made. The frozen design is what make builds without the
+change: the RTL at c699aa1 and the flow of run route-13. The change keeps its
+cells, places, fill, pins and clock tree, and adds only wires and connections to
+spare cells. Route-13 is not a release, so release 1.2 hands off route-13's base
+layers with the change on top, and the change is metal-only against route-13,
+not against release 1.1.
+
+The patched RTL adds one register, ``result_stall``, on the ungated ``clk``
+because the spare flop sits on an ungated ``clk_core`` leaf, and equivalence
+then compares like with like. The trailer takes it in bit 15. In
+``fifo_wr_data[15]`` the existing priority of ``pixel_done`` over
+``trailer_go`` stays, so the change only adds the term
+``!pixel_done & trailer_go & result_stall`` to that bit's D logic. Because the
+frozen D logic gives 0 whenever that term can be 1, a mux on the term's select
+is exactly an OR of the term.
+
+The change stage reads the frozen netlist to find its inputs. Every reset in the
+block is synchronous, so the flag's D takes the scan unit's reset as a mux
+select, and the spare flop keeps ``RESET_B`` tied high and its place on its scan
+chain. The gates map onto one cluster's spares as follows, where ``not_ready``
+is the frozen netlist's ``!(prepared & bins free & !item[5])`` and
+``not_start`` is ``not_ready | !(credit & active)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - net
+     - cell
+     - function
+   * - ``eco_trailer_wait_n``
+     - ``inv_2``
+     - ``!trailer_wait``
+   * - ``eco_trailer_held``
+     - ``nor2_1``
+     - ``trailer_wait & !trailer_reserved``
+   * - ``eco_ready_no_credit``
+     - ``xor2_1``
+     - ``not_ready ^ not_start``, that is ``!not_ready & !(credit & active)``
+   * - ``eco_held_n``
+     - ``a21oi_1``
+     - ``!(active & ready_no_credit | trailer_held)``
+   * - ``eco_keep_n``
+     - ``o21ai_1``
+     - ``!((!trailer_go | pixel_done) & flag)``
+   * - ``eco_set_or_keep``
+     - ``nand2_1``
+     - ``!(held_n & keep_n)``
+   * - ``eco_flag_d``
+     - ``mux2_1``
+     - 0 in reset, else ``set_or_keep``
+   * - ``eco_flag_far``
+     - ``buf_2``
+     - the flag, driving the long wire to bit 15
+   * - ``eco_trailer_load``
+     - ``nor2_1``
+     - ``!pixel_done & trailer_go``, in a second cluster
+   * - ``eco_record_d15``
+     - ``mux2_1``
+     - ``trailer_load ? flag : frozen D``, in the second cluster
+
+The stage takes each input from the copy of its net, through the frozen buffer
+trees, that lies nearest the cluster and is wired on Metal1 to Metal3 only. It
+chooses each cluster by the summed distance from the cluster's middle to the
+cells that its gates join. Each gate input is taken off its tie, and the
+changed nets are routed in a scratch session read from the DEF, with every
+other net held as special wiring, so that the router can move nothing else.
+Their wires are then copied path by path into the edited database, which keeps
+the netlist's hierarchy. A database read back from a spliced DEF would be flat,
+and its hierarchical net names would no longer match parasitics, constraints or
+the frozen database. Metal4 and above carry the
+clock trunk and the grid, and the change routes on Metal1 to Metal3, so those
+layers stay as they were. The one exception is ``active``, which the flag must
+read and whose frozen route has a Metal4 span: a net that gains a pin is routed
+again whole, so that span goes. Where the scratch route leaves a violation
+against a held net, the held nets within 2 um of it are routed again with the
+change, on Metal1 to Metal3.

@@ -69,6 +69,25 @@ puts $out "     - [tcl::mathop::+ {*}[dict values $kinds]]"
 puts $out "     - [format %.1f $total_area]"
 puts $out ""
 
+# A spare is in use when a data input is off its cluster's ties; gives the
+# pin and net list, inputs first, or nothing
+proc used_by {inst} {
+    set inputs {}
+    set output ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set output "$pin [$net getName]"
+        } elseif {$pin ni {SCD SCE CLK} && ![string match spare_*_tie*_net [$net getName]]} {
+            lappend inputs "$pin [$net getName]"
+        }
+    }
+    if {![llength $inputs]} { return "" }
+    return [concat $inputs [list $output]]
+}
+
 # Clusters, at the middle of their cells
 puts $out ".. list-table:: Spare clusters (die coordinates of the cluster's middle)"
 puts $out "   :header-rows: 1"
@@ -78,7 +97,7 @@ puts $out "   * - cluster"
 puts $out "     - x (um)"
 puts $out "     - y (um)"
 puts $out "     - region"
-puts $out "     - cells"
+puts $out "     - cells (used)"
 foreach cluster [lsort -integer [dict keys $clusters]] {
     set members [dict get $clusters $cluster]
     set sum_x 0.0
@@ -94,6 +113,37 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
     puts $out "     - [format %.1f [expr {$x / $dbu}]]"
     puts $out "     - [format %.1f [expr {$y / $dbu}]]"
     puts $out "     - [region $x $y]"
-    puts $out "     - [llength $members]"
+    set used [llength [lmap inst $members {expr {[used_by $inst] ne "" ? $inst : [continue]}}]]
+    puts $out "     - [llength $members] ($used)"
+}
+puts $out ""
+
+# Cells that a change has taken: an input off the cluster's ties
+set rows {}
+foreach cluster [lsort -integer [dict keys $clusters]] {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                      [dict get $clusters $cluster]] {
+        set nets [used_by $inst]
+        if {$nets ne ""} {
+            lappend rows [list [$inst getName] [[$inst getMaster] getName] $nets]
+        }
+    }
+}
+if {[llength $rows]} {
+    puts $out ".. list-table:: Spare cells in use (inputs off the ties, and the output net)"
+    puts $out "   :header-rows: 1"
+    puts $out "   :widths: 30 20 50"
+    puts $out ""
+    puts $out "   * - cell"
+    puts $out "     - kind"
+    puts $out "     - nets"
+    foreach row $rows {
+        lassign $row name kind nets
+        puts $out "   * - ``$name``"
+        puts $out "     - ``$kind``"
+        puts $out "     - [join [lmap net $nets {string cat "``" $net "``"}] {, }]"
+    }
+} else {
+    puts $out "No spare cell is in use: every spare input is on a tie of its cluster."
 }
 close $out

@@ -1,0 +1,1 @@
+net eco_no_such_net
