@@ -1,7 +1,7 @@
 # hist_engine
 
 # Physical flow, in a make of its own so that its settings stay out of the other targets
-FLOW_TARGETS = synth floorplan scan pdn global-place spares stitch place image cts route eco finish views spare-table \
+FLOW_TARGETS = synth floorplan scan pdn global-place spares stitch place image cts route finish views spare-table \
 	check-floorplan check-floorplan-bad check-flow ci-flow
 
 .PHONY: $(FLOW_TARGETS)

@@ -334,3 +334,231 @@ cells each rather than one, up to 13,600 um2 on 416 pins, which is inside the
 rate, the bypass cases, the zoom clamp, the mid-edge load of the 2:1 crossing,
 the bin latency, the SRAM read path, the same-word loop, input hold at the TDC
 link and the through-bus under mean-arrival budgets, and static drop.
+
+Release 1.2
+-----------
+
+Rows E1 to E7 are the faults that a reading of the release 1.2 plan found
+against the requirements, the RTL of ``scan_unit`` and ``result_fifo``, the
+spare-cell scripts and the sign-off rules, before any work on the change. Rows
+F1 to F10 give each part of the job its failing case, and rows G1 to G6 are
+what the work itself showed. Run eco-1 is the change built by make on the
+frozen design of route-13, and its record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A reader that pops one record per 128 cycles leaves ``fifo_space`` at
+       2 with ``in_flight`` 1 when pixel 31 starts, so ``reserve_trailer``
+       waits a cycle later, yet the reservation lands about 145 cycles before
+       the trailer exists. Counting that wait would report a stall that
+       delayed nothing.
+     - high
+     - A trailer wait counts only while the trailer is complete and
+       unreserved (``trailer_wait`` high, ``trailer_reserved`` low), and a
+       pixel wait only when a ready pixel lacks credit.
+     - ``+test=stall``, paced pass: bit 15 is 0, with the reservation seen
+       waiting 32 cycles and no pixel waiting.
+   * - E2
+     - Lowering the top layer on the routed database stops at old guides, a
+       plain incremental route moves neighbours and clock trunks, and a net
+       that gains a pin is routed again whole.
+     - high
+     - The changed nets are routed in a scratch session read from the DEF,
+       every other net held as special wiring, on Metal1 to Metal3. Inputs
+       come from the copy of each net, through the frozen buffer trees, that
+       is wired on Metal1 to Metal3 only and lies nearest the cluster.
+     - Run eco-1: only ``scan/active`` and ``scan/_04603_`` lose wiring
+       above Metal3, and ``[frozen]`` names them. A trial incremental route in place moved 68
+       nets, clock nets on Metal4 and Metal5 among them (eco-1's record).
+   * - E3
+     - ``rst_rd_n`` during a scan holds ``wr_space`` at 0 for the whole flush
+       handshake, so the flag can be set with a reader that is always ready.
+     - medium
+     - The interface says so, in Result stream: such a reset can set the
+       flag but never clears it.
+     - ``+test=stall``, a 250-edge ``rst_rd_n`` in the scan with an
+       always-ready reader, where either value is accepted (the RTL gives 1).
+   * - E4
+     - The RTL gives ``pixel_done`` priority over ``trailer_go``, so OR-ing
+       ``trailer_go & flag`` into bit 15 differs from it in the state with
+       both high, which the proof covers though no run reaches it.
+     - high
+     - The term is ``!pixel_done & trailer_go & flag``. The stage enters it
+       as a mux on that select, which equals the OR since the frozen D is 0
+       there.
+     - Sign-off ``equiv`` on eco-1 against the patched RTL's netlist.
+   * - E5
+     - ``+test=reset_rd`` holds the reader until the FIFO is full, so with
+       the change its trailer has bit 15 set while the expected data has 0.
+     - medium
+     - The patched bench derives bit 15 of every expected trailer from what
+       it did to the reader and saw at the ports.
+     - ``+test=reset_rd`` expects 1 in both trailers of ``thresholds``, and
+       fails on the frozen RTL exactly there.
+   * - E6
+     - Release 1.1 is route-10, and route-13 resized a clock leaf and grew
+       its delay chains again, so the change is metal-only against route-13
+       only.
+     - medium
+     - Release 1.2 hands off route-13's base layers with the change, and the
+       plan and the README say so.
+     - ``[frozen]`` in ``signoff/hist_engine_eco.toml`` starts from the
+       frozen build's final database.
+   * - E7
+     - odb refuses to change the connections of a dont_touch instance
+       (ODB-0370), so a stage that rewires spares stops at the first one.
+     - medium
+     - The stage releases dont_touch on each spare cell that it uses.
+     - Run eco-1: ten spare gates rewired, the unused spares still
+       dont_touch.
+   * - F1
+     - A patch that no longer applies to the frozen sources would leave the
+       copy half patched.
+     - medium
+     - ``eco/source_copy.sh`` copies the RTL, bench, model, cases and
+       ``design.json`` to ``build/eco/src``, applies the patches there and
+       stops on any that fails. The committed sources stay as they are, so
+       ``signoff lock`` still finds the locked bench.
+     - ``make eco-bad`` (a stale patch) and CI's ``make eco-bench``.
+   * - F2
+     - Cases that expect bit 15 = 1 must fail on the frozen RTL, or they test
+       nothing.
+     - medium
+     - ``+test=stall`` (held, always ready, paced, trailer-only wait, next
+       pass, first pass after ``rst_core_n``, ``rst_rd_n`` in the scan) and
+       the changed ``reset_rd``.
+     - On the frozen RTL only ``stall`` and ``reset_rd`` fail, exactly on the
+       four trailers that expect 1. On the patched RTL all eleven runs pass.
+   * - F3
+     - The flow's synthesis rule calls ORFS with a cleared environment, so a
+       ``VERILOG_FILES`` given to it is dropped and ORFS takes ``rtl/*.v``:
+       the first reference netlist equalled the frozen one line for line.
+     - high
+     - ``eco/eco.mk`` calls ORFS with the copy's files on its command line
+       and the frozen design's ``flow/config.mk``.
+     - ``build/eco/synth/1_synth.v`` holds ``result_stall``, and sign-off
+       ``equiv`` of run eco-1 proves the layout against it.
+   * - F4
+     - A stage that picks nets by name breaks silently when the netlist
+       differs from the one it was written against.
+     - medium
+     - ``eco/change.tcl`` finds every input from named registers and checks
+       the structure around it (the nand of ``trailer_wait`` and
+       ``trailer_reserved``, the o21ai with ``active`` on B1, the inverted
+       reset) and stops otherwise.
+     - ``make eco-bad``: with ``trailer_wait`` renamed the stage stops.
+   * - F5
+     - ``[frozen]`` with an ``except`` and no reason is not accepted.
+     - low
+     - The reason names the net and why its Metal4 span goes.
+     - ``signoff validate`` and the sign-off of run eco-1.
+   * - F6
+     - New pins with long wires, such as the flag's 400 um run to bit 15 and
+       ``active`` rerouted whole, could break slew limits or margins.
+     - medium
+     - The flag drives the long wire through the cluster's ``buf_2``. No
+       other repair was needed.
+     - Run eco-1: every new pin within 81% of its slew limit, setup and hold
+       as in route-13.
+   * - F7
+     - The own checks read the frozen build's files by default.
+     - medium
+     - ``make eco-checks`` points clocks, hold-fix and scan shift at the
+       changed database, runs the four-state check on the patched RTL,
+       compares the chains with the frozen netlist's, and checks the change's
+       SDC views. The floorplan rules judge a placed database, so they run on
+       the frozen one, which ``[frozen]`` base_layers ties to the change (on
+       the final database they read 71.5% utilization, fill included).
+     - Run eco-1 and ``make eco-bad``.
+   * - F8
+     - The top Makefile passed ``eco`` to the flow, whose post-route rounds
+       have that name, so ``make eco`` ran them instead of the change.
+     - low
+     - The flow's rounds are reached as ``make -f flow/flow.mk eco``, and
+       ``make eco`` builds the change. ``make signoff`` builds both designs
+       and runs both configurations and both sets of own checks.
+     - Run eco-1, and the clean-clone run of release 1.2.
+   * - F9
+     - A change without its own record leaves the figures unsourced.
+     - low
+     - Run record eco-1, with the cells, nets, lengths by layer, paths and a
+       picture of the change.
+     - ``runs/eco-1.rst``.
+   * - F10
+     - The README had grown to 431 lines and showed route-10 while main's
+       build is route-13.
+     - low
+     - The README is short and shows the build whose figures it states; the
+       release narratives moved to the document Releases and runs.
+     - README.
+   * - G1
+     - The scratch route left one or two spacing violations on Metal2 where a
+       changed net's pin access met a held net's frozen via beside it (the
+       flag flop's D next to its SCE, and the reset copy at ``scan/_09912_``).
+     - medium
+     - The stage lists the held nets, wired on Metal1 to Metal3 only, within
+       2 um of each violation, and the next run routes them with the change.
+     - Run eco-1: clean at the second run, with 6 held nets routed again,
+       33 nets in all.
+   * - G2
+     - A database read back from the spliced DEF is flat. STA then misses the
+       hierarchical names of the SPEF and the SDC, and hold read -0.294 ns at
+       slow on nets left without parasitics.
+     - high
+     - The scratch route's wires are copied path by path into the edited
+       database, which keeps the hierarchy.
+     - Run eco-1: route-13's slacks and clock figures repeat exactly.
+   * - G3
+     - The first wording of the paced-reader row named pixel 31's start,
+       which the ports do not show, and said nothing about the earlier pixel
+       starts. A reader that pops late early in the pass matches it while
+       pixel 8 waits, and the flag is then rightly 1.
+     - medium
+     - The row now asks for at most six stored records at every pixel start.
+       The bench places its pops about 100 cycles ahead of each pixel start
+       and takes the arrival of pixel 30's record as the mark for pixel 31.
+     - ``+test=stall``, paced pass. The check rests on that margin, which
+       is listed as a weakness.
+   * - G4
+     - A full FIFO of the previous pass's records counted for the next pass,
+       though the reader may drain it before that scan starts.
+     - low
+     - The first row asks for a record of this pass in the full FIFO.
+     - ``+test=stall``.
+   * - G5
+     - A record that the scan writes while a read-side flush runs is lost,
+       which the interface did not say (behaviour of the frozen design).
+     - low
+     - The interface says so, under Resets at the ports.
+     - ``+test=stall``, ``rst_rd_n`` in the scan.
+   * - G6
+     - The first build took the reset and ``not_start`` from buffer copies
+       that already drove 8 loads, so sign-off's fanout check failed on
+       ``scan/place18478`` and ``scan/place19713`` (9 of at most 8).
+     - medium
+     - The stage takes only copies with a load to spare. For the reset that
+       leaves ``scan/_04603_``, whose Metal4 span then goes.
+     - Run eco-1: sign-off ``electrical`` passes.
+   * - G7
+     - The scratch route saw held wires through their path shapes only, and
+       those leave out the patches (RECT), so the first build had five
+       Metal2 spacing faults against patches, seen by sign-off ``routing``
+       and ``drc``.
+     - high
+     - The stage adds each held net's patches to its special wiring.
+     - Run eco-1: ``routing`` and ``drc`` pass.
+   * - G8
+     - ``tb/run_bench.sh`` (the bin-latency runs) keeps its own list of tests
+       and is locked, so it does not run ``+test=stall``.
+     - low
+     - None. The sign-off bench runs ``stall`` from the patched
+       ``design.json``.
+     - Sign-off ``bench`` of ``signoff/hist_engine_eco.toml``.

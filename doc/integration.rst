@@ -13,6 +13,15 @@ route-13; route-13's are on the main line now), and these notes were not
 renewed for them. Route-13 keeps route-10's outline, pins, supplies, clock
 ports and constraints; its timing figures are in its run record.
 
+Release 1.2 is route-13's layout with the result-stall change in metal (run
+record eco-1). Its views are in ``views/eco``: the abstract and the pin table
+equal route-13's, and the timing models differ from route-13's by at most
+0.029 ns (the ``clk_rd`` arc of ``thru_out_data[3]`` at slow), through the
+coupling of the change's new wires. Take release 1.2's views from
+there, and its GDS, netlist and parasitics from ``make eco`` (``build/eco``).
+The spare-cell table below is release 1.2's and shows the cells that the
+change uses.
+
 Outline and tiling
 ------------------
 

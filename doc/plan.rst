@@ -1587,8 +1587,10 @@ the netlist's hierarchy. A database read back from a spliced DEF would be flat,
 and its hierarchical net names would no longer match parasitics, constraints or
 the frozen database. Metal4 and above carry the
 clock trunk and the grid, and the change routes on Metal1 to Metal3, so those
-layers stay as they were. The one exception is ``active``, which the flag must
-read and whose frozen route has a Metal4 span: a net that gains a pin is routed
-again whole, so that span goes. Where the scratch route leaves a violation
+layers stay as they were. Two nets are the exception, because a net that gains
+a pin is routed again whole and both have a Metal4 span in the frozen route:
+``active``, which has no other copy, and the scan unit's inverted reset, whose
+copies near the cluster either have Metal4 spans too or are at the Liberty
+fanout limit of 8. Their Metal4 spans go. Where the scratch route leaves a violation
 against a held net, the held nets within 2 um of it are routed again with the
 change, on Metal1 to Metal3.

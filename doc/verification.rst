@@ -46,6 +46,26 @@ Bench runs
      - ``rst_rd_n`` at 24 and ``rst_core_n`` at 16 offsets around one FIFO
        record transfer
 
+Release 1.2's bench
+-------------------
+
+Release 1.2's bench is this bench with the patch ``eco/bench.patch``, which
+make applies to a copy under ``build/eco/src`` with the RTL and model patches,
+so that the locked bench stays as it is. It checks bit 15 of every trailer.
+For each pass it decides the expected value from what it did to the reader
+and saw at the ports, by the table in the interface document (section Result
+stream): 1 when ``res_level`` showed 8 while the FIFO held a record of the
+pass and the pass had a record still to write, 0 for a reader that kept
+``res_level`` at 3 or less or paced as that table says, and either value
+otherwise or after a ``rst_rd_n`` in the scan. Every existing run is checked
+this way, and ``reset_rd`` now expects 1 in both trailers of ``thresholds``.
+A new run ``stall`` covers a reader held until the FIFO is full, a reader
+that is always ready, a reader at the scan's rate with its early trailer
+reservation waiting, a wait of the complete trailer alone, the pass after a
+flag, the first pass after ``rst_core_n``, and a ``rst_rd_n`` during the scan.
+On the frozen RTL exactly the four trailers that expect 1 fail, in ``stall``
+and ``reset_rd`` (design review, rows F2 and G3).
+
 Bin latency
 -----------
 

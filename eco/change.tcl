@@ -144,12 +144,14 @@ proc distance {point net} {
     return $best
 }
 
-# Of the buffered copies of a net, the nearest one wired on Metal1 to Metal3,
-# or the nearest of all if none is
+# Of the buffered copies of a net with a load to spare under the Liberty
+# fanout limit of 8, the nearest one wired on Metal1 to Metal3, or the nearest
+# of all if none is
 proc nearest_copy {point net} {
     set best ""
     set best_low ""
     foreach copy [buffer_copies $net] {
+        if {[llength [$copy getITerms]] - 1 >= 8} continue
         set length [distance $point $copy]
         if {$best eq "" || $length < [lindex $best 1]} { set best [list $copy $length] }
         if {[on_low_layers $copy] && ($best_low eq "" || $length < [lindex $best_low 1])} {

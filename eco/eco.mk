@@ -8,7 +8,7 @@ ECO_FROZEN = build/flow
 
 .PHONY: eco eco-src eco-synth eco-bench
 
-eco: $(ECO)/final.gds
+eco: $(ECO)/final.gds eco-paths
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO)/synth/1_synth.v
 
@@ -83,13 +83,31 @@ $(ECO)/final.odb: $(ECO)/finish.key
 		|| { tail -20 $(ECO)/logs/final.log; exit 1; }
 	@grep "^eco:\|^stage\|^hold buffers\|^wire length" $(ECO)/logs/final.log
 
+# Worst paths through the change in each mode
+.PHONY: eco-paths
+eco-paths: $(ECO)/reports/eco_paths_func.txt $(ECO)/reports/eco_paths_shift.txt
+
+$(ECO)/reports/eco_paths_%.txt: $(ECO)/final.odb eco/paths.tcl flow/hist_engine.%.sdc
+	FLOW_IN=$(ECO)/final.odb FLOW_OUT=$@ ECO_SDC=$(CURDIR)/flow/hist_engine.$*.sdc \
+		ECO_FLAG=$$(awk '$$1 == "flag_flop" {print $$2}' $(ECO)/change.txt) \
+		$(ECO_FLOW) run-script SCRIPT=eco/paths.tcl > $(ECO)/logs/paths_$*.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/paths_$*.log; exit 1; }
+
+# The flow's rules make the GDS, views and picture from the changed database.
+# Its own rule for final.odb would rebuild the frozen design's, so that file
+# is given as old (-o), and each output made from it is removed first.
 $(ECO)/final.gds: $(ECO)/final.odb
+	rm -f $@
 	$(ECO_FLOW) -o $(ECO)/final.odb $@
 
 # Hand-off views of the changed block, apart from the frozen design's
 .PHONY: eco-views eco-views-update
-eco-views: $(ECO)/final.gds
+eco-views: $(ECO)/views/done
+
+$(ECO)/views/done: $(ECO)/final.gds
+	rm -rf $(ECO)/views $(ECO)/views-work
 	$(ECO_FLOW) -o $(ECO)/final.odb -o $(ECO)/final.gds views VIEW_FROM=$(ECO) VIEWS=$(ECO)/views
+	touch $@
 
 eco-views-update: eco-views
 	mkdir -p views/eco
@@ -99,8 +117,10 @@ eco-views-update: eco-views
 FORCE:
 
 # Own checks on the changed database: clocks, hold-fix and scan shift on its
-# files, the four-state reset run on the patched RTL, the floorplan rules on
-# it, the chains against the frozen netlist's, and its SDC views
+# files, the four-state reset run on the patched RTL, the chains against the
+# frozen netlist's, and its SDC views. The floorplan rules hold a placed
+# database to its targets; the change has no placement of its own, so they run
+# on the frozen one, which sign-off's [frozen] base_layers ties to it.
 ECO_CHECKS = build/checks-eco
 
 .PHONY: eco-checks eco-spare-table
@@ -110,8 +130,7 @@ eco-checks: $(ECO)/final.gds
 		CLOCKS_DB=$(ECO)/final.odb HOLDFIX_DB=$(ECO)/final.odb SCAN_NETLIST=$(ECO)/final.v || status=1; \
 	$(RUN_CHECK) xstate $(ECO_CHECKS)/xstate.log env CHECKS_OUT=$(ECO_CHECKS) \
 		checks/xstate.sh $(ECO_SRC)/rtl/scan_unit.v || status=1; \
-	$(RUN_CHECK) floorplan $(ECO_CHECKS)/floorplan.log env FLOW_IN=$(ECO)/final.odb \
-		$(ECO_FLOW) run-script SCRIPT=flow/scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(RUN_CHECK) scan_chains $(ECO_CHECKS)/scan_chains.log eco/same_chains.sh \
 		$(ECO_FROZEN)/final.v build/checks/scan_shift_frozen $(ECO_CHECKS)/scan_shift || status=1; \
 	$(MAKE) --no-print-directory check-views CHECKS_OUT=$(ECO_CHECKS) VIEWS_SDC_DIR=views/eco \
@@ -144,3 +163,17 @@ eco-bad: $(ECO)/final.gds
 		> $(ECO_BAD)/same_chains.log 2>&1; then \
 		echo "eco-bad: same_chains.sh passed a broken netlist"; status=1; fi; \
 	[ $$status -eq 0 ] && echo "eco-bad: every script stopped on its bad input"; exit $$status
+
+# Pictures of the changed block: the whole routed block, and the change's
+# cells and wires over the scan unit
+GUI_RUN = $(if $(shell command -v xvfb-run),xvfb-run -a,env QT_QPA_PLATFORM=offscreen)
+ECO_PICTURE_AREA = 770 140 1250 560
+
+.PHONY: eco-images
+eco-images: $(ECO)/final.gds
+	rm -f $(ECO)/reports/routed.png
+	$(ECO_FLOW) -o $(ECO)/final.odb $(ECO)/reports/routed.png
+	FLOW_IN=$(ECO)/final.odb FLOW_OUT=$(CURDIR)/$(ECO)/reports/change.png ECO_AREA="$(ECO_PICTURE_AREA)" \
+		ECO_LISTS=$(ECO)/change.txt,$(ECO)/released.txt $(GUI_RUN) openroad -exit -no_init eco/image.tcl \
+		> $(ECO)/logs/change_image.log 2>&1 || { tail -5 $(ECO)/logs/change_image.log; exit 1; }
+	@test -s $(ECO)/reports/change.png

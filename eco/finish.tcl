@@ -147,25 +147,9 @@ foreach name $nets {
 }
 close $out
 
-# Paths through the flag, setup at slow and hold at fast, and the new pins' limits
+# New pins against their slew and load limits
 set flag_flop [lindex [lsearch -all -inline $cells *_sdfrbpq_*] 0]
 set gates [lsearch -all -inline -not $cells *_sdfrbpq_*]
-set record_pin [get_pins -of_objects [get_nets eco_record_d15] -filter "direction==input"]
-set_case_analysis 0 [get_ports scan_en]
-set out [open $reports/eco_paths.txt w]
-foreach {scene side} {slow max fast min} {
-    foreach {label points} [list "into the flag" [list -to [get_pins $flag_flop/D]] \
-                                "from the flag" [list -from [get_pins $flag_flop/CLK]] \
-                                "into fifo_wr_data\[15\]" [list -to $record_pin]] {
-        sta::redirect_string_begin
-        report_checks -path_delay $side -scenes $scene {*}$points -format full_clock_expanded \
-            -fields {slew capacitance} -digits 3
-        puts $out "=== $label, $side at $scene\n[sta::redirect_string_end]"
-    }
-}
-close $out
-unset_case_analysis [get_ports scan_en]
-
 set used [concat $gates [list $flag_flop]]
 set out [open $reports/eco_pins.txt w]
 puts $out [format "%-6s %-12s %-34s %8s %8s %6s" corner check pin limit value frac]

@@ -23,6 +23,18 @@ foreach list [split $::env(ECO_CHANGE) ,] {
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set tech [[ord::get_db] getTech]
+set patches {}
+set in [open $::env(FLOW_IN)]
+set net_name ""
+while {[gets $in line] >= 0} {
+    if {[regexp {^    - (\S+)} $line -> name]} {
+        set net_name $name
+    } elseif {[regexp {(\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
+        dict lappend patches $net_name [list $layer $x $y $x0 $y0 $x1 $y1]
+    }
+}
+close $in
 set held 0
 foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]]} continue
@@ -48,12 +60,24 @@ foreach net [$block getNets] {
                 }
             }
         }
+
+        # Patches are not among the path shapes, so they come from the DEF
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch layer x y x0 y0 x1 y1
+                if {[set layer [$tech findLayer $layer]] eq "NULL"} {
+                    error "patch of [$net getName] on an unknown layer"
+                }
+                odb::dbSBox_create $special $layer [expr {$x + $x0}] [expr {$y + $y0}] \
+                    [expr {$x + $x1}] [expr {$y + $y1}] NONE
+            }
+        }
         odb::dbWire_destroy $wire
     }
     $net setSpecial
     incr held
 }
-puts "eco: $held nets held, [dict size $changed] to route"
+puts "eco: $held nets held, [llength [concat {*}[dict values $patches]]] patches among them, [dict size $changed] to route"
 
 # New wires stay on Metal1 to Metal3, under the clock trunk and the grid
 set_routing_layers -signal Metal1-Metal3

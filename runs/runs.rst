@@ -283,3 +283,15 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - not measured
      - :doc:`route-14`
+   * - eco-1
+     - 2026-12-25
+     - release 1.2's change (``make eco``) on route-13's final database:
+       eleven spare cells, 33 nets routed again on Metal1 to Metal3, SIGNOFF
+       PASS in both configurations
+     - +0.359 (clk_core)
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 709,234 (55.4%)
+     - :doc:`eco-1`

@@ -15,3 +15,19 @@ hist_engine,setup_slack_ns,0.358932
 hist_engine,synth_cells,28444
 hist_engine,timed_endpoints,22901
 hist_engine,wire_length_um,2.7417e+06
+hist_engine_eco,bench_drop_per_kupdate,27.892
+hist_engine_eco,bench_updates_per_kcycle,4000
+hist_engine_eco,cell_area_um2,709234
+hist_engine_eco,core_area_um2,2.66931e+06
+hist_engine_eco,die_area_um2,2.74542e+06
+hist_engine_eco,excepted_endpoints,324
+hist_engine_eco,exceptions,27
+hist_engine_eco,hold_slack_ns,0.080329
+hist_engine_eco,max_delays_ns,6.9
+hist_engine_eco,multicycles,1
+hist_engine_eco,period_ns,6.944
+hist_engine_eco,power_mw,59.9076
+hist_engine_eco,setup_slack_ns,0.358947
+hist_engine_eco,synth_cells,28725
+hist_engine_eco,timed_endpoints,22903
+hist_engine_eco,wire_length_um,2.74345e+06

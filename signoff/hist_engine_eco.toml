@@ -26,14 +26,17 @@ extra_rules = false
 
 # The change starts from the frozen design's final database: cells, places,
 # fill, pins and the clock tree stay, and so do the layers above Metal3, which
-# carry the clock trunk and the grid. Metal4 and Via3 change only where the
-# net scan/active, which the flag reads, lost its frozen route: a net that
-# gains a pin is routed again whole, and the change routes on Metal1 to Metal3.
+# carry the clock trunk and the grid. A net that gains a pin is routed again
+# whole, and the change routes on Metal1 to Metal3, so Metal4 and Via3 change
+# where two nets that the flag reads lose frozen spans: scan/active, which has
+# no other copy, and scan/_04603_, the scan unit's inverted reset, whose copies
+# near the cluster are either on Metal4 too or at the fanout limit of 8.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["scan/active"]
+except = ["scan/active", "scan/_04603_"]
+reason = "scan/active and scan/_04603_ gain pins of the flag's gates, so their frozen routes with Metal4 spans are replaced by routes on Metal1 to Metal3"
 
 [[goal]]
 figure = "cells_added"
