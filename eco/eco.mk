@@ -8,7 +8,7 @@ ECO_FROZEN = build/flow
 
 .PHONY: eco eco-src eco-synth eco-bench
 
-eco: $(ECO)/final.gds eco-paths
+eco: $(ECO)/final.gds eco-paths $(ECO)/synth/1_synth.v
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO)/synth/1_synth.v
 
