@@ -341,7 +341,7 @@ Release 1.2
 Rows E1 to E7 are the faults that a reading of the release 1.2 plan found
 against the requirements, the RTL of ``scan_unit`` and ``result_fifo``, the
 spare-cell scripts and the sign-off rules, before any work on the change. Rows
-F1 to F10 give each part of the job its failing case, and rows G1 to G6 are
+F1 to F10 give each part of the job its failing case, and rows G1 to G8 are
 what the work itself showed. Run eco-1 is the change built by make on the
 frozen design of route-13, and its record gives the figures.
 

@@ -1577,20 +1577,26 @@ is the frozen netlist's ``!(prepared & bins free & !item[5])`` and
      - ``trailer_load ? flag : frozen D``, in the second cluster
 
 The stage takes each input from the copy of its net, through the frozen buffer
-trees, that lies nearest the cluster and is wired on Metal1 to Metal3 only. It
-chooses each cluster by the summed distance from the cluster's middle to the
-cells that its gates join. Each gate input is taken off its tie, and the
-changed nets are routed in a scratch session read from the DEF, with every
-other net held as special wiring, so that the router can move nothing else.
-Their wires are then copied path by path into the edited database, which keeps
-the netlist's hierarchy. A database read back from a spliced DEF would be flat,
-and its hierarchical net names would no longer match parasitics, constraints or
-the frozen database. Metal4 and above carry the
-clock trunk and the grid, and the change routes on Metal1 to Metal3, so those
-layers stay as they were. Two nets are the exception, because a net that gains
-a pin is routed again whole and both have a Metal4 span in the frozen route:
-``active``, which has no other copy, and the scan unit's inverted reset, whose
-copies near the cluster either have Metal4 spans too or are at the Liberty
-fanout limit of 8. Their Metal4 spans go. Where the scratch route leaves a violation
-against a held net, the held nets within 2 um of it are routed again with the
-change, on Metal1 to Metal3.
+trees, that has a load to spare under the Liberty fanout limit of 8, lies
+nearest the cluster and is wired on Metal1 to Metal3 only. It chooses each
+cluster by the summed distance from the cluster's middle to the cells that its
+gates join. In run eco-1 that gave spare_19 for the flag, next to the trailer
+registers, and spare_24 for bit 15, next to ``fifo_wr_data[15]``.
+
+Each gate input is taken off its tie, and the changed nets are routed in a
+scratch session read from the DEF, with every other net held as special wiring
+(patches included), so that the router can move nothing else. Where that route
+leaves a violation beside a held net's pin access, the held nets within 2 um of
+it, wired on Metal1 to Metal3 only, are routed with the change in the next
+run. The wires are then copied path by path into the edited database, which
+keeps the netlist's hierarchy. A database read back from a spliced DEF would be
+flat, and its hierarchical net names would no longer match parasitics,
+constraints or the frozen database.
+
+Metal4 and above carry the clock trunk and the grid, and the change routes on
+Metal1 to Metal3, so those layers stay as they were. Two nets are the
+exception, because a net that gains a pin is routed again whole and both have a
+Metal4 span in the frozen route: ``active``, which has no other copy, and the
+scan unit's inverted reset, whose copies near the cluster either have Metal4
+spans too or are at the fanout limit. Their Metal4 spans go, and the
+change's sign-off configuration names both nets.

@@ -309,6 +309,18 @@ stay route-13's (run record route-14).
 Release 1.2
 -----------
 
-Release 1.2 is in progress and has no commit yet. It makes bit 15 of the
-trailer the result stall flag, as a metal-only change with spare cells on
-route-13's layout (plan, section Release 1.2).
+Release 1.2 is commit 20c506c. It makes bit 15 of the trailer the result-stall
+flag as a metal-only change on route-13's layout (plan, section Release 1.2),
+built by ``make eco`` and recorded as run eco-1. The RTL, bench and model
+changes are patches in ``eco/`` that make applies to a copy under
+``build/eco/src``, so the frozen design and the locked bench stay as they
+were. The change stage takes eleven spare cells in two clusters, routes 33
+nets again on Metal1 to Metal3 in a scratch session that holds every other
+net, and removes the Metal4 spans of two nets that gained pins. The changed
+block keeps route-13's timing, clocks, hold-fix cells and chains.
+
+The frozen configuration and the change's own, ``signoff/hist_engine_eco.toml``,
+both gave SIGNOFF PASS with ``--release`` on 20c506c, and run clean-8 repeated
+both from a fresh clone with ``make signoff``. What the change leaves weak is
+in the design review, rows G3 and G8, and in the run record eco-1, section Not
+checked.

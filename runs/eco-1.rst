@@ -204,7 +204,27 @@ drop 0.17%. The frozen configuration was not run again for eco-1, since
 route-13's figures, the scan shift on the changed netlist passes with 5,431
 flops on eight chains of 678 and 679, the same as the frozen netlist's, the
 four-state run on the patched RTL passes, the change's SDC views hold to the
-flow SDC, and each of the change's scripts stopped on its bad input.
+flow SDC, and each of the change's scripts stopped on its bad input
+(``eco-1/bad_inputs.txt`` has the stop line of each).
+
+Release checks
+--------------
+
+On commit 20c506c, ``signoff run signoff/hist_engine.toml --release`` gave
+SIGNOFF PASS (31 passed; frozen, levels and faults not applicable), and
+``signoff run signoff/hist_engine_eco.toml --release`` gave SIGNOFF PASS (32
+passed, the record among them with 18 of 18 items; levels and faults not
+applicable), both on the builds in the main checkout.
+
+Run clean-8 is ``make signoff`` in a fresh clone of 20c506c with an empty
+``build/`` and an empty HOME (87 minutes at 8 threads). It built the frozen
+design to the same final DEF as route-13, the change to the same final DEF as
+eco-1 (the second scratch run again released the same six nets), and gave
+SIGNOFF PASS for ``signoff/hist_engine.toml`` (31 passed) and
+``signoff/hist_engine_eco.toml`` (32 passed, the record repeated). Every one
+of the 196 own-check verdicts of both designs passed. The reference netlist
+differs from the main checkout's only in the source paths that Yosys writes
+into its attributes.
 
 How it went
 -----------

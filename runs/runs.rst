@@ -295,3 +295,15 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 709,234 (55.4%)
      - :doc:`eco-1`
+   * - clean-8
+     - 2026-12-25
+     - release 1.2: ``make signoff`` from a clean clone of 20c506c, final DEFs
+       of both designs identical to route-13's and eco-1's, SIGNOFF PASS in
+       both configurations with the record repeated
+     - +0.359 (clk_core)
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 709,234 (55.4%)
+     - :doc:`eco-1`
