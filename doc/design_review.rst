@@ -436,7 +436,9 @@ frozen design of route-13, and its record gives the figures.
        pass, first pass after ``rst_core_n``, ``rst_rd_n`` in the scan) and
        the changed ``reset_rd``.
      - On the frozen RTL only ``stall`` and ``reset_rd`` fail, exactly on the
-       four trailers that expect 1. On the patched RTL all eleven runs pass.
+       four trailers that expect 1, and ``make eco-bench-frozen`` (in CI)
+       checks that these two runs and no others fail there. On the patched
+       RTL all eleven runs pass.
    * - F3
      - The flow's synthesis rule calls ORFS with a cleared environment, so a
        ``VERILOG_FILES`` given to it is dropped and ORFS takes ``rtl/*.v``:

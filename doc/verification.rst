@@ -64,7 +64,9 @@ that is always ready, a reader at the scan's rate with its early trailer
 reservation waiting, a wait of the complete trailer alone, the pass after a
 flag, the first pass after ``rst_core_n``, and a ``rst_rd_n`` during the scan.
 On the frozen RTL exactly the four trailers that expect 1 fail, in ``stall``
-and ``reset_rd`` (design review, rows F2 and G3).
+and ``reset_rd``, and ``make eco-bench-frozen`` holds the bench to that: it
+runs the patched bench on a copy with the frozen RTL and passes only when
+those two runs, and no others, fail (design review, rows F2 and G3).
 
 Bin latency
 -----------

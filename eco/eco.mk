@@ -16,6 +16,16 @@ eco-synth: $(ECO)/synth/1_synth.v
 eco-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco-bench
 
+# The change's bench on the frozen RTL: exactly the runs with a trailer that
+# must carry the flag, stall and reset_rd, have to fail
+ECO_FROZEN_SRC = $(ECO)/src-frozen
+.PHONY: eco-bench-frozen
+eco-bench-frozen:
+	eco/source_copy.sh $(ECO_FROZEN_SRC) $(filter-out eco/scan_unit.patch,$(ECO_PATCHES))
+	signoff run $(ECO_CONFIG) -D src=$(ECO_FROZEN_SRC) --only design,bench -j $(SIGNOFF_JOBS) \
+		--out build/signoff/eco-bench-frozen > $(ECO)/bench_frozen.log 2>&1 || true
+	python3 eco/expect_bench.py build/signoff/eco-bench-frozen/report.json run/test=stall run/test=reset_rd
+
 # Patched copy of the RTL, bench, model and cases
 $(ECO)/src.key: FORCE
 	@flow/scripts/stamp.sh $@ "" $(ECO_PATCHES) design.json $(wildcard rtl/*.v tb/* model/*.py) \

@@ -1,13 +1,15 @@
 # hist_engine release 1.2: the result-stall flag as a metal-only change on the
 # frozen routed database; the limits are the specification's
 include = "signoff/hist_engine.limits.toml"
-design = "build/eco/src/design.json"
+design = "$src/design.json"
 patience = 4
 
 # clk_tdc is clk_core divided by two from one generator, rising edges aligned
 related_clocks = [["clk_core", "clk_tdc"]]
 
 [vars]
+# the patched sources; make eco-bench-frozen gives the copy with the frozen RTL
+src = "build/eco/src"
 odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 synth = "build/eco/synth/1_synth.v"
