@@ -214,7 +214,10 @@ On commit 20c506c, ``signoff run signoff/hist_engine.toml --release`` gave
 SIGNOFF PASS (31 passed; frozen, levels and faults not applicable), and
 ``signoff run signoff/hist_engine_eco.toml --release`` gave SIGNOFF PASS (32
 passed, the record among them with 18 of 18 items; levels and faults not
-applicable), both on the builds in the main checkout.
+applicable), both on the builds in the main checkout. After the change's
+configuration took its source copy as a variable for ``make
+eco-bench-frozen`` (commit 28c423d), its ``--release`` run gave SIGNOFF PASS
+again (32 passed).
 
 Run clean-8 is ``make signoff`` in a fresh clone of 20c506c with an empty
 ``build/`` and an empty HOME (87 minutes at 8 threads). It built the frozen
