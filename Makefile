@@ -88,17 +88,29 @@ WHOLE_CONFIG = signoff/hist_engine_whole.toml
 power-whole: finish views
 	signoff run $(WHOLE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# DRC with the kit's extra rules on the same GDS. A --release run leaves them
+# out on a block of this size, so this configuration runs without it.
+EXTRA_CONFIG = signoff/hist_engine_extra.toml
+EXTRA_JOBS ?= 4
+.PHONY: drc-extra
+drc-extra: finish
+	signoff run $(EXTRA_CONFIG) --only drc -j $(EXTRA_JOBS)
+
 # Whole sign-off from a clean checkout: the design to GDS and its views, the
-# command in every mode and corner, the whole-run power, then the own checks.
-# Each runs even when another fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# command in every mode and corner, the whole-run power and the extra DRC
+# rules side by side, then the own checks. Each runs even when another fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: finish views
 	status=0; \
 	signoff run $(WHOLE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_whole.log 2>&1 & whole=$$!; \
+	signoff run $(EXTRA_CONFIG) --only drc -j $(EXTRA_JOBS) > build/signoff_extra.log 2>&1 & extra=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$whole || status=1; \
+	wait $$extra || status=1; \
 	tail -n 4 build/signoff_whole.log; \
+	tail -n 4 build/signoff_extra.log; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

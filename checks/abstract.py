@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Abstract LEF of the block against a reference abstract, antenna figures aside."""
+"""Abstract LEF of the block against a reference abstract, antenna figures aside, and its
+obstruction against the outline."""
 
 import re
 import sys
@@ -8,6 +9,7 @@ from itertools import zip_longest
 TOKEN = re.compile(r'"[^"]*"|[^\s;]+|;')
 HEADER_BLOCKS = {"UNITS", "PROPERTYDEFINITIONS"}
 SHAPES = ("RECT", "POLYGON")
+OBS_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 
 failures = []
 
@@ -90,6 +92,34 @@ def first(names):
     return f" (first {names[0]})" if names else ""
 
 
+# One rectangle of the whole outline on each obstructed layer, and nothing else
+def outline_obstruction(lef):
+    size = next((text.split() for text in lef["outline"] if text.startswith("SIZE ")), None)
+    origin = next((text.split() for text in lef["outline"] if text.startswith("ORIGIN ")), ["ORIGIN", "0", "0"])
+    try:
+        width, height = float(size[1]), float(size[3])
+        x0, y0 = 0.0 - float(origin[1]) + 0.0, 0.0 - float(origin[2]) + 0.0
+    except (TypeError, ValueError, IndexError):
+        return False, "no readable SIZE or ORIGIN to hold the obstruction to"
+    want = [x0, y0, x0 + width, y0 + height]
+    expected = []
+    for layer in OBS_LAYERS:
+        expected += [f"LAYER {layer}", "RECT " + " ".join(f"{value:g}" for value in want)]
+    found = []
+    for text in lef["obs"]:
+        words = text.split()
+        if words[0] == "RECT":
+            try:
+                words = ["RECT"] + [f"{float(value):g}" for value in words[1:]]
+            except ValueError:
+                pass
+        found.append(" ".join(words))
+    difference = first_difference(expected, found)
+    if difference:
+        return False, difference.replace("the reference has", "the outline gives")
+    return True, f"the outline {' '.join(f'{value:g}' for value in want)} on {', '.join(OBS_LAYERS)}"
+
+
 def compare(reference, candidate):
     outline = [[f"MACRO {side['name']}"] + side["header"] + side["outline"] for side in (reference, candidate)]
     difference = first_difference(*outline)
@@ -122,8 +152,7 @@ def compare(reference, candidate):
         shapes = sum(text.startswith(SHAPES) for name in common for port in new[name]["ports"] for text in port)
         report("abstract/shapes", True, f"{shapes} shapes on {len(common)} pins as in the reference")
 
-    difference = first_difference(reference["obs"], candidate["obs"])
-    report("abstract/obs", not difference, difference or f"{len(candidate['obs'])} statements as in the reference")
+    report("abstract/obs", *outline_obstruction(candidate))
 
     # Antenna figures follow each routing of the port nets, so they are counted and never judged
     totals = [sum(len(pin["antenna"]) for pin in side.values()) for side in (old, new)]

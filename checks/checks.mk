@@ -32,13 +32,28 @@ define expect_failures
 	[ $$status -eq 0 ] && echo "check-$(1)-bad: failed as expected"; exit $$status
 endef
 
+# One bad abstract against abstract_small.lef: $(1) candidate, $(2) list, $(3) log name
+define abstract_bad
+	if $(RUN_CHECK) abstract $(CHECKS_OUT)/bad/$(3).log python3 checks/abstract.py \
+		$(CHECKS_CASES)/abstract_small.lef $(CHECKS_CASES)/$(1) > /dev/null; then \
+		echo "check-abstract-bad: $(1) passed"; exit 1; fi; \
+	failed=$$(grep -c "^check FAIL " $(CHECKS_OUT)/bad/$(3).log); \
+	listed=$$(wc -l < $(CHECKS_CASES)/$(2)); \
+	if [ $$failed -ne $$listed ]; then \
+		echo "check-abstract-bad: $(1) failed $$failed items where $(2) lists $$listed"; exit 1; fi; \
+	status=0; while read -r item; do \
+		grep -q "^check FAIL $$item " $(CHECKS_OUT)/bad/$(3).log || { echo "check-abstract-bad: no failure for $$item on $(1)"; status=1; }; \
+	done < $(CHECKS_CASES)/$(2); \
+	[ $$status -eq 0 ] && echo "check-abstract-bad: $(1) failed as expected"; exit $$status
+endef
+
 .PHONY: checks check-clocks check-holdfix check-xstate check-scan-shift check-views check-abstract \
 	checks-bad check-clocks-bad check-holdfix-bad check-xstate-bad check-scan-shift-bad check-views-bad \
-	check-abstract-bad
+	check-abstract-bad check-antenna-strict check-antenna-strict-bad
 
-checks: check-clocks check-holdfix check-xstate check-scan-shift check-views check-abstract
+checks: check-clocks check-holdfix check-xstate check-scan-shift check-views check-abstract check-antenna-strict
 checks-bad: check-clocks-bad check-holdfix-bad check-xstate-bad check-scan-shift-bad check-views-bad power-table-bad \
-	check-abstract-bad
+	check-abstract-bad check-antenna-strict-bad
 
 # Clock insertion and skew, one OpenROAD session for each corner
 check-clocks:
@@ -146,17 +161,78 @@ ABSTRACT_LEF ?= build/views/hist_engine.lef
 
 check-abstract:
 	@status=0; $(RUN_CHECK) abstract $(CHECKS_OUT)/abstract.log python3 checks/abstract.py \
-		$(CHECKS_CASES)/abstract_release_1.2.lef $(ABSTRACT_LEF) || status=1; \
+		$(CHECKS_CASES)/abstract_release_1.3.lef $(ABSTRACT_LEF) || status=1; \
 		grep "^note " $(CHECKS_OUT)/abstract.log; exit $$status
 
-# A cut-down abstract with a wider SIZE, two pins swapped and one pin moved. A
-# failure beyond the listed items means the check has lost track of what changed.
+# A cut-down abstract with a wider SIZE, two pins swapped, one pin moved and the
+# obstruction of its content, and then the cut-down reference itself, whose
+# obstruction is also its content's. A failure beyond the listed items means the
+# check has lost track of what changed.
 check-abstract-bad:
-	@if $(RUN_CHECK) abstract $(CHECKS_OUT)/bad/abstract.log python3 checks/abstract.py \
-		$(CHECKS_CASES)/abstract_small.lef $(CHECKS_CASES)/abstract_bad.lef > /dev/null; then \
-		echo "check-abstract-bad: the bad case passed"; exit 1; fi
-	@failed=$$(grep -c "^check FAIL " $(CHECKS_OUT)/bad/abstract.log); \
-	listed=$$(wc -l < $(CHECKS_CASES)/abstract_expected.txt); \
-	if [ $$failed -ne $$listed ]; then \
-		echo "check-abstract-bad: $$failed items failed where abstract_expected.txt lists $$listed"; exit 1; fi
-	$(call expect_failures,abstract,$(CHECKS_OUT)/bad/abstract.log,$(CHECKS_CASES)/abstract_expected.txt)
+	@$(call abstract_bad,abstract_bad.lef,abstract_expected.txt,abstract)
+	@$(call abstract_bad,abstract_small.lef,abstract_content_expected.txt,abstract_content)
+
+# The kit's antenna deck made stricter as sign-off's help gives it (section
+# closing): a gate counts as protected only by a diode on its own net, never by
+# one that a higher metal joins later. It runs on the released GDS, about ten
+# minutes on one thread.
+ANTENNA_GDS ?= build/flow/final.gds
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(CHECKS_OUT)/antenna/strict.drc
+
+$(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "strict antenna deck: the edits did not all apply"; rm -f $@; exit 1; }
+
+# $(1) GDS, $(2) top cell, $(3) output folder
+define antenna_strict
+	rm -f $(3)/antenna.lyrdb; mkdir -p $(3); \
+	start=$$(date +%s); klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+		-rd report=$(abspath $(3))/antenna.lyrdb > $(3)/klayout.log 2>&1; code=$$?; \
+	echo "antenna_strict: klayout exit $$code in $$(( $$(date +%s) - start )) s on $(1)" | tee $(3)/time.txt; \
+	[ $$code -eq 0 ] || echo "check FAIL antenna_strict klayout stopped with status $$code, see $(3)/klayout.log" >> $(3)/verdict.log; \
+	$(RUN_CHECK) antenna_strict $(3)/check.log python3 checks/antenna_strict.py $(3)/antenna.lyrdb $(2); status=$$?; \
+	[ $$code -eq 0 ] || status=1
+endef
+
+check-antenna-strict: $(ANTENNA_DECK)
+	@rm -f $(CHECKS_OUT)/antenna/verdict.log; $(call antenna_strict,$(ANTENNA_GDS),hist_engine,$(CHECKS_OUT)/antenna); \
+		grep "^note " $(CHECKS_OUT)/antenna/check.log; \
+		[ -f $(CHECKS_OUT)/antenna/verdict.log ] && cat $(CHECKS_OUT)/antenna/verdict.log; exit $$status
+
+# One gate under a Metal1 plate, drawn by tests/cases/checks/antenna_bad.py
+check-antenna-strict-bad: $(ANTENNA_DECK)
+	@mkdir -p $(CHECKS_OUT)/bad/antenna
+	@klayout -b -r $(CHECKS_CASES)/antenna_bad.py -rd out=$(CHECKS_OUT)/bad/antenna/antenna_bad.gds
+	@rm -f $(CHECKS_OUT)/bad/antenna/verdict.log; $(call antenna_strict,$(CHECKS_OUT)/bad/antenna/antenna_bad.gds,antenna_bad,$(CHECKS_OUT)/bad/antenna) > /dev/null; \
+		if [ $$status -eq 0 ]; then echo "check-antenna-strict-bad: the bad case passed"; exit 1; fi
+	$(call expect_failures,antenna-strict,$(CHECKS_OUT)/bad/antenna/check.log,$(CHECKS_CASES)/antenna_strict_expected.txt)
+
+# clk_core's tree on the global routes, after detailed routing and after each
+# post-route round, at slow on each stage's own parasitics (ROUNDS_FROM=DIR
+# reads another build). Each entry is name:database:parasitics, where
+# "global" estimates from the global routes as the flow does, and the routed
+# stage is also read at the nominal extraction to tell the wires from the
+# corner's capacitance factor. Writes $(CHECKS_OUT)/clock_rounds/clock_rounds.rst.
+ROUNDS_FROM ?= build/flow
+ROUNDS_STAGES = grt:6_grt:global route_nominal_rc:6_route:6_route.spef route:6_route:6_route_slow.spef \
+	eco_func1:6_eco_func1:6_eco_func1_slow.spef eco_func2:6_eco_func2:6_eco_func2_slow.spef \
+	eco_shift:6_eco_shift:6_eco_shift_slow.spef final:final:final_slow.spef
+ROUNDS_OUT = $(CHECKS_OUT)/clock_rounds
+
+.PHONY: clock-rounds
+clock-rounds:
+	@mkdir -p $(ROUNDS_OUT)
+	@pids=""; for entry in $(ROUNDS_STAGES); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; db=$${rest%%:*}; rc=$${rest#*:}; \
+		[ "$$rc" = global ] || rc=$(ROUNDS_FROM)/$$rc; \
+		$(RUN_CHECK) clock_rounds/$$name $(ROUNDS_OUT)/$$name.log env $(CHECKS_ENV) \
+			CHECK_DESIGN=$(ROUNDS_FROM)/$$db.odb CHECK_SPEF=$$rc \
+			CHECK_SDC=flow/hist_engine.func.sdc CHECK_TSV=$(ROUNDS_OUT)/$$name.tsv \
+			$(CHECKS_OPENROAD) checks/clock_rounds.tcl & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	python3 checks/clock_rounds.py $(foreach entry,$(ROUNDS_STAGES),$(ROUNDS_OUT)/$(firstword $(subst :, ,$(entry))).tsv) \
+		> $(ROUNDS_OUT)/clock_rounds.rst
+	@cat $(ROUNDS_OUT)/clock_rounds.rst

@@ -17,6 +17,14 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+    # The rules hold one model, so the corner's capacitance is scaled as the
+    # flow scales it for its own SPEF; sign-off's parasitics agree with that
+    foreach {name factor} $::corner_cap_factors {
+        if {$name eq $corner} {
+            adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        }
+    }
     set spef $::env(CHECK_OUT)/clocks_$corner.spef
     write_spef $spef
     read_spef $spef

@@ -9,13 +9,16 @@ reasons behind the numbers here. Figures come from run route-16, the build of
 release 1.3, unless a section says otherwise. The views committed on the main
 line are route-16's.
 
+Release 1.4 hands off route-16's layout unchanged. Its abstract obstructs the
+whole outline (see Outline and tiling), and the kit's extra DRC rules and the
+stricter antenna deck have run on the GDS (see Layout checks and fill). The
+netlist, GDS, SPEF, timing models and SDC views are release 1.3's.
+
 Release 1.3 is a new build of every layer with release 1.2's function, the
 result-stall flag made in the RTL this time. It takes about a quarter less
 power in use than release 1.2's layout (see Supplies and power). Outline,
 pins, pin order, supplies, clock ports, modes and port budgets are those of
-every build since route-7, so its views replace release 1.2's pin for pin. The
-abstract differs from release 1.2's in its obstructions (see Outline and
-tiling) and its antenna figures, and the timing models differ throughout.
+every build since route-7, so its views replace release 1.2's pin for pin.
 Releases 1.1 (route-10) and 1.2 (route-13 with the flag made in metal, run
 eco-1) are built from their own commits, 0044f91 and 20c506c, and their views
 are taken from there.
@@ -60,12 +63,16 @@ table.
      - south
      - 1,049.18 to 1,172.26
 
-The abstract's obstructions cover Metal1 to TopMetal1. In route-16 they span
-x = 2.735 to 2,092.465 um, so a 2.7 um strip along the west edge and a 4.7 um
-strip along the east edge are left open to the chip's router. Release 1.2's
-abstract spans 0.335 to 2,092.945 um (0.3 and 4.2 um strips). The own check of
-the abstract against release 1.2's (``make check-abstract``) therefore fails
-on the obstructions, while outline, pins, pin order and pin shapes pass.
+The abstract obstructs the whole outline, 0 to 2,097.12 um by 0 to
+1,309.14 um, with one rectangle on each of Metal1 to Metal5 and TopMetal1.
+TopMetal2 is left free for the chip's grid. The chip's router reaches the
+signal pins from outside the outline, so no strip along an edge is left open
+for it, and the obstruction does not move from one build to the next. Up to
+release 1.3 the obstruction was the box of each layer's content, which left
+strips of 0.3 to 4.7 um open along the west and east edges and moved with
+every build. The own check of the abstract (``make check-abstract``) holds
+pins, pin order and pin shapes to release 1.3's abstract and the obstruction to
+the outline.
 
 Pins
 ----
@@ -361,8 +368,8 @@ they are committed. The netlist, GDS and SPEF stay build products.
      - committed
      - size in route-16
    * - ``hist_engine.lef``
-     - abstract with pins, antenna figures and the obstructions of every
-       used layer
+     - abstract with pins, antenna figures and the outline obstructed on
+       Metal1 to TopMetal1
      - yes
      - 195 kB
    * - ``hist_engine_slow.lib``, ``_typ``, ``_fast``
@@ -571,3 +578,28 @@ diffusion area of 0.7086 um2. The gate areas of the inputs range from 0.1092
 views target reads the finished abstract back into OpenROAD and stops if a pin
 holds another gate or diffusion area than the one written.
 
+
+Layout checks and fill
+----------------------
+
+Sign-off's DRC runs the kit's KLayout decks on the block's GDS. A release run
+of a block over 10,000 cells takes the main rules only, so the extra rules run
+in a sign-off configuration of their own (``signoff/hist_engine_extra.toml``,
+sign-off's ``drc`` alone), which ``make signoff`` runs beside the block's. On
+route-16's GDS (run extra-16) the main and extra rules together, 862 KLayout
+rules, left no marker, in 937 s on eight threads.
+
+The kit's antenna deck counts a gate as protected by any diode that its net
+reaches, even one that only a higher metal joins. ``make check-antenna-strict``
+runs a stricter copy of the deck, made at run time from the kit's as sign-off's
+help gives it (section closing), in which only a diode already on the gate's
+own net protects it. On route-16's GDS (run antenna-16, 474 s on one thread)
+it marks two gates inside one scan flop, ``bank[0].update/early[0].value[10]``,
+at a cumulative metal ratio of 201.5 against the kit's 200. Sign-off's help
+lets a ratio of up to 220 stand under this deck, and the check fails only
+above that. Sign-off's own antenna check and the kit's deck pass the block.
+
+The block carries no metal or active fill, only filler cells in the rows.
+The density rules are judged over windows that cross the tile edges, so the
+chip fills the block's area together with its own and checks density there.
+Sign-off notes that density was not checked on the block.

@@ -20,9 +20,6 @@ gds = "$gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the kit's main rules, as a release of this size runs them
-[decks]
-extra_rules = false
 
 # modes
 [[mode]]

@@ -1,6 +1,11 @@
 # hist_engine sign-off
 include = "signoff/hist_engine.common.toml"
 
+# the kit's main rules, as a release of this size runs them; the extra rules
+# run in signoff/hist_engine_extra.toml
+[decks]
+extra_rules = false
+
 # Power in use is judged on the workload's steady pass, where every clk_core
 # cycle carries four updates and no drops: 3,110 to 11,980 ns of the run,
 # 1,277 cycles inside the 1,282 (3,093.6 to 11,995.8 ns) in which all four

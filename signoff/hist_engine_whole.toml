@@ -3,6 +3,11 @@
 include = "signoff/hist_engine.common.toml"
 name = "hist_engine_whole"
 
+# the kit's main rules, as a release of this size runs them; the extra rules
+# run in signoff/hist_engine_extra.toml
+[decks]
+extra_rules = false
+
 [[goal]]
 figure = "power_mw"
 max = 59.906

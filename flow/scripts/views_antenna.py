@@ -1,4 +1,5 @@
-# Antenna figures of every signal pin, added to the abstract LEF
+# Antenna figures of every signal pin and the obstruction of the outline, added to
+# the abstract LEF
 
 import os
 import sys
@@ -73,13 +74,36 @@ for bterm in block.getBTerms():
             gate += largest(mterm.getDefaultAntennaModel().getGateArea())
     figures[bterm.getName()] = (gate, diff, metal_areas(net, dbu))
 
+# Obstruction of the whole outline
+# The abstract's own OBS is the box of each layer's content, which moves with
+# every build. The tiles abut west to east, so the chip router must see the
+# same keep-out each time, and TopMetal2 stays free for the chip's grid.
+OBS_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+die = block.getDieArea()
+outline = [die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu]
+obstruction = ["  OBS\n"]
+for layer in OBS_LAYERS:
+    obstruction.append(f"    LAYER {layer} ;\n")
+    obstruction.append("      RECT " + " ".join(f"{value:g}" for value in outline) + " ;\n")
+obstruction.append("  END\n")
+
 # Statements go in front of each pin's first PORT
 lines = []
 pending = dict(figures)
 pin = None
+replaced = 0
+in_obs = False
 with open(os.environ["VIEW_ABSTRACT"]) as abstract:
     for line in abstract:
         words = line.split()
+        if in_obs:
+            in_obs = words != ["END"]
+            continue
+        if words == ["OBS"]:
+            in_obs = True
+            replaced += 1
+            lines += obstruction
+            continue
         if words[:1] == ["PIN"]:
             pin = words[1]
         elif words[:1] == ["PORT"] and pin in pending:
@@ -87,6 +111,8 @@ with open(os.environ["VIEW_ABSTRACT"]) as abstract:
         lines.append(line)
 if pending:
     sys.exit(f"views_antenna: {len(pending)} ports missing from the abstract, {sorted(pending)[0]} first")
+if replaced != 1:
+    sys.exit(f"views_antenna: {replaced} OBS blocks in the abstract, where one was expected")
 
 with open(os.environ["FLOW_OUT"], "w") as out:
     out.writelines(lines)
@@ -110,6 +136,12 @@ for name, (gate, diff, metal) in figures.items():
         wrong.append(name)
 if wrong:
     sys.exit(f"views_antenna: {len(wrong)} pins read back with other figures, {wrong[0]} first")
+read_obs = sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                  for box in master.getObstructions())
+check_dbu = check.getTech().getDbUnitsPerMicron()
+want_obs = sorted((layer, *(round(value * check_dbu) for value in outline)) for layer in OBS_LAYERS)
+if read_obs != want_obs:
+    sys.exit(f"views_antenna: the obstruction reads back as {read_obs[:2]}, not the outline on {OBS_LAYERS}")
 
 gates = [gate for gate, diff, metal in figures.values() if gate > 0]
 diffs = [diff for gate, diff, metal in figures.values() if diff > 0]
@@ -118,3 +150,4 @@ print(f"antenna: {len(figures)} signal pins, {len(gates)} with gate area "
       f"{min(gates):.4f} to {max(gates):.4f} um2, {len(diffs)} with diffusion area "
       f"{min(diffs):.4f} to {max(diffs):.4f} um2")
 print(f"antenna: most metal on {longest}, {sum(figures[longest][2].values()):.2f} um2")
+print(f"antenna: obstruction {' '.join(f'{value:g}' for value in outline)} on {', '.join(OBS_LAYERS)}")
