@@ -361,6 +361,11 @@ straight from registers, and no path runs from ``res_ready`` to any output. A
 record written into an empty FIFO reaches the port once its write pointer has
 passed the read side's two-flop synchroniser.
 
+``clk_rd`` has no fixed relation to ``clk_core``. The result port works with
+``clk_rd`` at any frequency up to 100 MHz, and the clock may also stop for any
+time while ``rst_rd_n`` is high. The FIFO then fills, the scan waits, and no
+record is lost.
+
 ``res_level`` is loaded at every ``clk_rd`` edge:
 
 * with 0 while the read side is flushing (after either reset, until its flush

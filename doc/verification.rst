@@ -33,7 +33,8 @@ Bench runs
      - deadtime (traffic during clear, drain and scan), random traffic with
        configuration packets, reader stalled in bursts
    * - ``workload``
-     - the steady window for ``FIGURE updates_per_kcycle`` and the random-bin
+     - the steady pass for ``FIGURE updates_per_kcycle`` and its window
+       (``FIGURE steady_start_ns``, ``FIGURE steady_end_ns``), the random-bin
        pass for ``FIGURE drop_per_kupdate``
    * - ``reset_tdc``, ``reset_core``, ``reset_rd``
      - each reset alone, in traffic, with an access in the first cycle after
@@ -47,7 +48,7 @@ Bench runs
        record transfer
    * - ``stall``
      - the result-stall flag in every trailer, readers as in Result stall
-       below
+       below, and ``clk_rd`` stopped with the FIFO's next record in word 7
 
 Result stall
 ------------
@@ -66,8 +67,90 @@ trailer reservation waiting, a wait of the complete trailer alone, the pass
 after a flag, the first pass after ``rst_core_n``, and a ``rst_rd_n`` during
 the scan. Release 1.2 kept this bench as a patch, and on the RTL without the
 flag exactly the four trailers that expect 1 failed, in ``stall`` and
-``reset_rd`` (design review, rows F2 and G3). ``tb/run_bench.sh`` keeps its
-own list of runs and does not run ``stall`` (row G8).
+``reset_rd`` (design review, rows F2 and G3). ``tb/run_bench.sh`` takes its
+runs and the clk_core period from ``design.json`` as sign-off does, so it runs
+``stall`` too.
+
+The paced reader of the interface table (at most six records stored at every
+pixel start, six when pixel 31 starts, then one record every 128 cycles) is
+judged from port times alone. Pixel starts do not show at the ports, so the
+bench bounds them by the records around them. A pixel takes 128 cycles, and its
+record is written more than 128 and fewer than 256 cycles after its start, so
+pixel q starts after record q-2 is written and before record q-1 is. A record
+written at a clk_core edge is counted in ``res_level`` from the third clk_rd
+edge after it, so it was written less than three clk_rd periods before it
+showed. A pop reaches the write side's space within two clk_core periods. From
+these we get three checks, made when the pass's trailer arrives:
+
+* at most six stored at the start of pixel q: the pop of record q-8 lies at
+  least two clk_core and three clk_rd periods before record q-2 showed.
+* six stored when pixel 31 starts: pixel 24 is taken only after pixel 30 has
+  shown, so its pop cannot reach the write side before pixel 31 starts.
+* the trailer does not wait: the pop of pixel 24 reaches the write side at
+  least two cycles before pixel 31's record is written, which is when the
+  complete trailer would start waiting for its entry.
+
+A failed check fails the run. The reader meets them by taking a record whenever
+six are on show up to pixel 24, then waiting for the seventh, then taking one
+record every 128 clk_core cycles. In ``stall`` its pops come at least 816 ns
+before the first bound. The earlier reader placed its pops on a timer about
+100 cycles ahead of each pixel start and took pixel 30's arrival as the mark
+for pixel 31, so its check held only by that margin (design review, row G3).
+
+Stopped read clock
+------------------
+
+The scan writes one record every 128 clk_core cycles (888.8 ns at 6.944 ns),
+so eight records take about 1,024 cycles. A read side that sees no write
+pointer change for that long, with ``clk_rd`` at a few hundred kHz or stopped,
+meets a case that a faster ``clk_rd`` never shows: the reader has taken the
+record in FIFO word 6 and nothing is behind it, the scan writes word 7 and
+seven more records, and the FIFO is full with the write pointer on word 7 while
+word 7 is still to be read. The last phase of ``stall`` makes exactly this. It
+stops ``clk_rd`` for 1,280 clk_core cycles (ten pixels) just after record 6 of
+the pass ``short`` is taken and checks that ``res_level`` shows 8 on the
+restart. Every record must then arrive intact, and the trailer expects the flag
+by the full-FIFO row. The interface allows such a clock (section Result
+stream).
+
+Steady window
+-------------
+
+The workload starts its case at clk_tdc edge 13 after a reset of fixed length,
+so its steady pass lies on the same clk_core edges in every run, whatever the
+seed. The bench finds the longest run of link-word halves in the first pass in
+which all four lanes carry accepted timestamps (1,282 halves, from lanes 4-7 of
+the start marker's word to lanes 0-3 of the closing word), and notes the clk_tdc
+edge at which ``link_rx`` captures the first and the last of them. Without
+contention lanes 0-3 of a word are written to their banks 8 cycles after that
+edge and lanes 4-7 after 9 (plan, section Pipeline and bin latency), so four
+counts are written at every clk_core edge from the first group's write to the
+last group's. The window runs from the first of those edges to one period after
+the last, and ``workload`` fails if it does not span exactly one cycle per
+group or if the pass drops anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core period
+     - ``steady_start_ns``
+     - ``steady_end_ns``
+     - cycles
+   * - 6.944 ns
+     - 3,093.552
+     - 11,995.760
+     - 1,282
+   * - 6.25 ns
+     - 2,784.375
+     - 10,796.875
+     - 1,282
+
+At 6.944 ns these are the edges that the RTL probe of release 1.3 found
+(3,093.6 to 11,995.8 ns), and a temporary probe on the RTL's count writes gave
+the same edges at both periods. Before the fixed start, the window moved with the random reset
+lengths by up to 56 ns between seeds. The sign-off run (seed 1) had it at
+3,065.8 to 11,968.0 ns, so the fixed ``[power]`` window of 3,110 to 11,980 ns
+ran 12 ns past its end.
 
 Bin latency
 -----------
@@ -112,14 +195,14 @@ accumulation.
 The worst figure is 9 cycles (``FIGURE bin_latency_cycles 9`` in all three
 runs of ``tb/run_bench.sh``). The figures run from 8 to 9 cycles, which is what
 the plan's pipeline table gives for lanes 0-3 and lanes 4-7. The bound is the
-plusarg ``+latency_bound`` (default 10). After its ten runs,
+plusarg ``+latency_bound`` (default 10). After the runs of the sign-off list,
 ``tb/run_bench.sh`` repeats the run with the worst figure with the bound one
 cycle below it, and fails unless that run fails on the latency. The repeated
 run fails as it should:
 
 .. code-block:: text
 
-   latency_bad  failed       bound 8 on basic
+   latency_bad      failed       bound 8 on test=basic
    ERROR: 96223.008 ns, case coates, record 0: bin latency 9 clk_core cycles above the bound of 8 (pixel 6, bin 118)
 
 The monitor names nets inside the RTL, which the sign-off rules forbid in a
@@ -135,48 +218,70 @@ The sign-off coverage check reaches 99.7% of lines and 99.7% of branches. The
 one branch left is the ``default`` arm of the pass state machine in ``config``,
 which no input reaches because only five of the eight state codes are used.
 
-The sign-off mutation check catches 29 of 30 mutants over all modules and 16 of
-20 in control logic on release 1.3's RTL, against bars of 85% and 70% (30 of 30
-and 17 of 20 before release 1.3). Release 1.3's clock gates added expressions,
-so the draw changed and now holds two survivors in the new gate logic. Each of
-the five was traced through the runs. None changed a port, and no input was
-found that makes one do so. The tool did not prove them equivalent, so they
-stay listed here as weaknesses of the bench, and the bench is locked while
-release 1.3 is built (design review, rows Q4 and S2).
+The sign-off mutation check catches 30 of 30 mutants over all modules and 16 of
+20 in control logic, against bars of 26 and 14. The ``stall`` run catches the
+mutant in the enable of word 7's clock gate in ``result_fifo`` with its stopped
+read clock (see Stopped read clock above). The four survivors below were traced
+through the RTL and through the mutated netlist. Each changes no value at a
+port under any input that the interface allows, for the reason given. The tool
+did not prove them equivalent within its time, so they stay listed here as
+weaknesses of the bench (design review, rows Q4 and S2).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port shows it
+   * - ``bank_update``: ``sweep_addr[4]`` of bank 4 inverted
+     - The clear sweep still writes zero to all 256 words in 256 cycles, in
+       another order (16, 1, 18, 3, ..., 238, 255), and ends at the same edge
+       on word 255. Only the word before the last differs (238 for 254), and it
+       reaches the bypass compare only of an op issued in the cycle after the
+       sweep. No op comes that early, because ``config`` leaves CLEAR when the
+       sweep ends and a timestamp then needs a start marker, the mapper and the
+       queue. A core reset in mid-sweep starts the sweep again from word 0.
    * - ``scan_unit``: ``bin_count[6]`` stuck at 1 on the hold path
-     - The filter's valid bits come in unbroken blocks of 128 bins that each
-       start with ``filter_first``, which reloads the count, and a reset clears
-       every stage at once, so the held value is never read.
-   * - ``result_fifo``: ``wreq_hold`` reset value bit 1 stuck at 1
-     - The core-side flush ends about two cycles earlier. The write pointer is
-       already zero and no record can be written for 256 cycles after a core
-       reset (the clear sweep), so in zero-delay simulation the read side sees
-       the same sequence. The hold protects against skew between synchroniser
-       bits, which simulation does not model.
-   * - ``bank_xbar``: write position compare of bank 6 stuck at 1
-     - It matters only when a queue holds entries and is not popped in that
-       cycle. Queues fill only in ACCUM, where no sweep or scan takes the bank's
-       slot, and the scan starts only after every queue is empty.
-   * - ``result_fifo``: ``write_accept`` stuck at 1 in the enable of word 7's
-       clock gate (release 1.3)
-     - Word 7 is then rewritten whenever ``wptr`` points at it. That slot is
-       either free, or, with the FIFO full, the head record, which the read
-       side already holds in ``res_data`` and reads from there.
-   * - ``bank_update``: ``sweep_addr[4]`` of bank 4 inverted (release 1.3)
-     - The clear sweep still visits all 256 words in 256 cycles, only in
-       another order, and nothing reads the bank until it ends.
+     - The bit is forced only in cycles with ``filter_valid`` low, and
+       ``bin_count`` is read only with ``filter_valid`` high and
+       ``filter_first`` low. Valid bins reach the search in unbroken blocks of
+       128 that open with ``filter_first``. A pixel's reads start only when the
+       previous pixel's bins have all been issued and then run one bin per
+       cycle with nothing that can stall them. A full FIFO, the result stall
+       and ``rst_rd_n`` only delay the next pixel's start, and a core reset
+       clears every valid stage at the same edge.
+   * - ``result_fifo``: bit 1 of ``wreq_hold`` stuck at 1
+     - The mutated netlist has the stuck bit on the arm taken out of reset, not
+       on the reset value, so ``wreq_hold[1]`` is set at every clk_core edge
+       after the release. When ``rack_sync`` rises after the release, ``wreq``
+       then falls at the edge that clears the write pointer instead of two
+       edges later. When ``rack_sync`` is already high at the release, nothing
+       changes. The zero pointer and the low ``wreq`` pass through
+       synchronisers of the same length, so the read side sees both at the same
+       clk_rd edge and its sequence is unchanged. The write side shows space
+       two cycles sooner, but the scan cannot write for 256 cycles after a core
+       reset. Only with ``clk_rd`` stopped from the core reset until the scan
+       waits for the flush does the first record leave two clk_core cycles
+       sooner, with the same data, levels and flag. The interface fixes no such
+       time, so no check can be made on it.
+   * - ``bank_xbar``: position compare of bank 6 stuck at 1
+     - The stuck compare is slot 0 against the first arrival of the cycle
+       (``fill`` 0, rank 0). With entries stored, that arrival then overwrites
+       the head in ``line``. A pop takes the head from ``slots`` and drops
+       ``line[0]`` in the shift, so this matters only when the bank holds an
+       entry and does not pop it. A bank pops its head in every cycle unless
+       its clear sweep or a scan read takes the slot, and neither meets a
+       stored entry. A core reset empties the queues at the edge at which the
+       sweep starts, ``config`` accepts timestamps only in ACCUM, which comes
+       after the sweep, and the scan starts only with every queue and the
+       pipeline empty and accepts nothing until it ends.
 
 Gate level, scan shift and four-state runs
 ------------------------------------------
 
 - The sign-off ``gatesim`` check runs the bench on the synthesised and on the
-  final netlist; it passed in the clean-1 run and in route-16.
+  final netlist. It passed in the clean-1 run and in route-16, and it passes
+  with the bench of the stopped read clock and the paced reader, from every
+  start on both netlists.
 - The own scan shift simulation (``make check-scan-shift``, Icarus with the
   kit's cell models and a 0.1 ns clock-to-output on every flop) traces the
   eight chains of the final netlist and shifts a pattern through all of them,

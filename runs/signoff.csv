@@ -1,5 +1,7 @@
 name,figure,value
 hist_engine,bench_drop_per_kupdate,27.892
+hist_engine,bench_steady_end_ns,11995.8
+hist_engine,bench_steady_start_ns,3093.55
 hist_engine,bench_updates_per_kcycle,4000
 hist_engine,cell_area_um2,684673
 hist_engine,core_area_um2,2.66931e+06
@@ -10,7 +12,7 @@ hist_engine,hold_slack_ns,0.069411
 hist_engine,max_delays_ns,6.9
 hist_engine,multicycles,1
 hist_engine,period_ns,6.944
-hist_engine,power_mw,67.4061
+hist_engine,power_mw,67.4882
 hist_engine,setup_slack_ns,0.317891
 hist_engine,synth_cells,27459
 hist_engine,timed_endpoints,22945
@@ -32,6 +34,8 @@ hist_engine_eco,synth_cells,28725
 hist_engine_eco,timed_endpoints,22903
 hist_engine_eco,wire_length_um,2.74345e+06
 hist_engine_whole,bench_drop_per_kupdate,27.892
+hist_engine_whole,bench_steady_end_ns,11995.8
+hist_engine_whole,bench_steady_start_ns,3093.55
 hist_engine_whole,bench_updates_per_kcycle,4000
 hist_engine_whole,cell_area_um2,684673
 hist_engine_whole,core_area_um2,2.66931e+06
@@ -42,7 +46,7 @@ hist_engine_whole,hold_slack_ns,0.069411
 hist_engine_whole,max_delays_ns,6.9
 hist_engine_whole,multicycles,1
 hist_engine_whole,period_ns,6.944
-hist_engine_whole,power_mw,39.4823
+hist_engine_whole,power_mw,39.4577
 hist_engine_whole,setup_slack_ns,0.317891
 hist_engine_whole,synth_cells,27459
 hist_engine_whole,timed_endpoints,22945

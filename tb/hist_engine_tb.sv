@@ -28,6 +28,10 @@ module hist_engine_tb;
   localparam int HOOK_RD_EMPTY = 3;
   localparam int HOOK_RD_SWEEP = 4;
   localparam int HOOK_CORE_SWEEP = 5;
+  localparam int HOOK_RD_STOP = 6;
+
+  // first clk_tdc edge of the workload case
+  localparam int WORKLOAD_EDGE = 13;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -102,12 +106,15 @@ module hist_engine_tb;
     end
   end
 
-  // clk_rd starts at an odd offset and stays asynchronous
+  // clk_rd starts at an odd offset and stays asynchronous. A stop skips whole periods, so the
+  // edges keep their phase.
+  bit rd_stopped = 1'b0;
   initial begin
     void'($value$plusargs("rd_offset_ns=%f", rd_offset_ns));
     #(rd_offset_ns);
     forever begin
-      clk_rd = 1'b1;
+      if (!rd_stopped)
+        clk_rd = 1'b1;
       #(RD_PERIOD / 2.0);
       clk_rd = 1'b0;
       #(RD_PERIOD / 2.0);
@@ -130,10 +137,14 @@ module hist_engine_tb;
 
   // cycle counts
   longint core_cycles = 0;
+  longint tdc_cycles = 0;
   longint rd_cycles = 0;
 
   always @(posedge clk_core)
     core_cycles <= core_cycles + 1;
+
+  always @(posedge clk_tdc)
+    tdc_cycles <= tdc_cycles + 1;
 
   always @(posedge clk_rd)
     rd_cycles <= rd_cycles + 1;
@@ -239,6 +250,7 @@ module hist_engine_tb;
   logic [63:0] expect_mem [0:EXPECT_DEPTH];
   logic [63:0] got_mem [0:EXPECT_DEPTH-1];
   real pop_time [0:EXPECT_DEPTH-1];
+  real arrive_time [0:EXPECT_DEPTH-1];
   int exp_total = 0;
 
   // pass summary from the stimulus
@@ -250,6 +262,13 @@ module hist_engine_tb;
   int walk_accum_end = -1;
   int walk_start_word [0:MAX_PASSES-1];
   int walk_end_word [0:MAX_PASSES-1];
+
+  // longest run of full lane groups in the first pass, on consecutive link words
+  int walk_run_groups = 0;
+  int walk_run_first_word = -1;
+  int walk_run_first_half = 0;
+  int walk_run_last_word = -1;
+  int walk_run_last_half = 0;
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -272,6 +291,10 @@ module hist_engine_tb;
     int stamps_before;
     int pass_before;
     bit steady;
+    bit full;
+    int run;
+    int run_word;
+    int run_half;
     logic [7:0] command;
     logic [18:0] lane;
 
@@ -282,6 +305,12 @@ module hist_engine_tb;
     pass = -1;
     walk_accum_first = -1;
     walk_accum_end = -1;
+    walk_run_groups = 0;
+    walk_run_first_word = -1;
+    walk_run_last_word = -1;
+    run = 0;
+    run_word = -1;
+    run_half = 0;
     for (int p = 0; p < MAX_PASSES; p++) begin
       walk_steady[p] = 0;
       walk_stamps[p] = 0;
@@ -296,8 +325,10 @@ module hist_engine_tb;
         break;
       if (command == 8'h01 && state == 2)
         state = 0;
-      if (command != 8'h00)
+      if (command != 8'h00) begin
+        run = 0;
         continue;
+      end
 
       if (state == 1 && pass == 0 && walk_accum_first < 0)
         walk_accum_first = index;
@@ -307,14 +338,17 @@ module hist_engine_tb;
       for (int half = 0; half < 2; half++) begin
         n_start = pending_n;
         n_next = pending_n;
+        full = 1'b1;
         for (int j = 0; j < 4; j++) begin
           lane = stim[index][19 * (4 * half + j) +: 19];
           if (!lane[18]) begin
             steady = 1'b0;
+            full = 1'b0;
             continue;
           end
           if (lane[17]) begin
             steady = 1'b0;
+            full = 1'b0;
             if (lane[11:10] == 2'b00) begin
               if (state == 0) begin
                 active_n = (n_start == 0) ? 1 : n_start;
@@ -342,10 +376,30 @@ module hist_engine_tb;
             if (pass < MAX_PASSES)
               walk_stamps[pass]++;
           end
-          else
+          else begin
             steady = 1'b0;
+            full = 1'b0;
+          end
         end
         pending_n = n_next;
+
+        // a group of four accepted timestamps in the first pass
+        if (full && pass == 0) begin
+          if (run == 0) begin
+            run_word = index;
+            run_half = half;
+          end
+          run++;
+          if (run > walk_run_groups) begin
+            walk_run_groups = run;
+            walk_run_first_word = run_word;
+            walk_run_first_half = run_half;
+            walk_run_last_word = index;
+            walk_run_last_half = half;
+          end
+        end
+        else
+          run = 0;
       end
       if (steady && pass >= 0 && pass < MAX_PASSES)
         walk_steady[pass]++;
@@ -381,8 +435,10 @@ module hist_engine_tb;
     end
     walk_stimulus();
 
-    for (int i = 0; i < EXPECT_DEPTH; i++)
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
       pop_time[i] = 0.0;
+      arrive_time[i] = 0.0;
+    end
     rec_index = 0;
     skip_armed = 1'b0;
     skip_request = 1'b0;
@@ -451,7 +507,7 @@ module hist_engine_tb;
     if (stall_reset[pass])
       return "rst_rd_n in the scan";
     if (stall_paced[pass])
-      return "six waiting at pixel 31, one record per 128 cycles";
+      return "at most six stored at every pixel start, six at pixel 31's";
     if (!stall_busy[pass])
       return "res_level at most 3 from the end marker";
     return "res_level above 3";
@@ -467,6 +523,48 @@ module hist_engine_tb;
       record[15] = (stall < 0) ? data[15] : stall[0];
     end
     return record;
+  endfunction
+
+  // Paced reader of a pass, checked from the port times alone. A record written at a clk_core edge
+  // W is counted in res_level from the third clk_rd edge after it, so W > arrival - 3 RD_PERIOD.
+  // A pop at a clk_rd edge P is in the write side's space from the second clk_core edge after
+  // it, so from P + 2 period_ns at the latest. Pixel q starts after record q-2 is written and
+  // before record q-1 is (one pixel takes 128 cycles, and its record follows its start by more
+  // than 128 and fewer than 256). At that start at most six are stored if the pop of record
+  // q-8 is in the space when record q-2 is written, and exactly six wait for pixel 31 if pixel
+  // 24 is taken after pixel 30 arrives. The trailer's entry is reserved in time if the pop of
+  // pixel 24 reaches the write side two cycles before pixel 31's record is written, when the
+  // complete trailer would start to wait.
+  function automatic bit paced_verdict(input int pass);
+    int first;
+    real seen;
+    real slack;
+    first = PASS_RECORDS * pass;
+    slack = 1.0e9;
+    for (int q = 1; q < PASS_RECORDS - 1; q++) begin
+      if (first + q - 8 < 0)
+        continue;
+      seen = pop_time[first + q - 8] + 2.0 * period_ns;
+      if (arrive_time[first + q - 2] - 3.0 * RD_PERIOD - seen < slack)
+        slack = arrive_time[first + q - 2] - 3.0 * RD_PERIOD - seen;
+      if (pop_time[first + q - 8] == 0.0 || seen > arrive_time[first + q - 2] - 3.0 * RD_PERIOD) begin
+        fail($sformatf("paced reader: record %0d taken at %0.3f ns, too late for the start of pixel %0d (record %0d arrived at %0.3f ns)",
+                       first + q - 8, pop_time[first + q - 8], q, first + q - 2, arrive_time[first + q - 2]));
+        return 1'b0;
+      end
+    end
+    if (pop_time[first + 24] < arrive_time[first + 30]) begin
+      fail($sformatf("paced reader took pixel 24 at %0.3f ns, before pixel 30 arrived at %0.3f ns", pop_time[first + 24], arrive_time[first + 30]));
+      return 1'b0;
+    end
+    if (pop_time[first + 24] + 4.0 * period_ns > arrive_time[first + 31] - 3.0 * RD_PERIOD) begin
+      fail($sformatf("paced reader took pixel 24 at %0.3f ns, too late for the trailer's entry (pixel 31 arrived at %0.3f ns)",
+                     pop_time[first + 24], arrive_time[first + 31]));
+      return 1'b0;
+    end
+    $display("bench: paced reader of pass %0d, at most six stored at every pixel start (pops %0.1f ns early at least) and six at pixel 31's",
+             pass, slack);
+    return 1'b1;
   endfunction
 
   function automatic void take_record(input logic [63:0] data);
@@ -493,6 +591,10 @@ module hist_engine_tb;
         $display("bench: %0d records lost to rst_rd_n before record %0d", found, rec_index);
       end
     end
+
+    if (rec_index < exp_total && rec_index % PASS_RECORDS == PASS_RECORDS - 1 && rec_index / PASS_RECORDS < MAX_PASSES
+        && pass_reader[rec_index / PASS_RECORDS] == READY_PACED)
+      stall_paced[rec_index / PASS_RECORDS] = paced_verdict(rec_index / PASS_RECORDS);
 
     if (rec_index >= exp_total)
       fail($sformatf("extra record %h after all %0d expected", data, exp_total));
@@ -529,6 +631,9 @@ module hist_engine_tb;
   bit level_hold = 1'b1;
   int level_quiet = 0;
   int level_step = 2;
+  int level_extra = 0;
+  int level_extra_edges = 0;
+  real last_rd_edge = 0.0;
   longint pops = 0;
 
   // Reader pattern of the passes not yet closed, from the port values before this edge
@@ -551,21 +656,16 @@ module hist_engine_tb;
       for (int p = first; p < passes_ended && p < MAX_PASSES; p++)
         stall_busy[p] = 1'b1;
 
-    if (rd_sync == 2'b11 && int'(res_level) + rec_index > seen_written)
+    // res_level as loaded at the previous clk_rd edge counts the records written up to then
+    if (rd_sync == 2'b11 && int'(res_level) + rec_index > seen_written) begin
+      for (int i = seen_written; i < int'(res_level) + rec_index && i < EXPECT_DEPTH; i++)
+        arrive_time[i] = last_rd_edge;
       seen_written = int'(res_level) + rec_index;
+    end
     if (rd_settle != 0)
       for (int p = first; p < passes_ended && p < MAX_PASSES; p++)
         if (PASS_RECORDS * p + PASS_RECORDS - 1 >= seen_written)
           stall_reset[p] = 1'b1;
-
-    // The paced reader must leave pixels 24 to 30 stored when it takes pixel 24
-    if (res_valid && res_ready && rd_sync[1] && first < MAX_PASSES && rec_index % PASS_RECORDS == 24
-        && pass_reader[first] == READY_PACED) begin
-      if (res_level == 4'd7)
-        stall_paced[first] = 1'b1;
-      else
-        fail($sformatf("paced reader took pixel 24 with res_level %0d, not 7", res_level));
-    end
   endfunction
 
   always @(posedge clk_rd) begin
@@ -592,7 +692,7 @@ module hist_engine_tb;
             fail($sformatf("res_level %0d disagrees with res_valid %b", res_level, res_valid));
           if (int'(res_level) + int'(prev_valid && prev_ready) < int'(prev_level))
             fail($sformatf("res_level fell from %0d to %0d with %0d pops", prev_level, res_level, int'(prev_valid && prev_ready)));
-          if (int'(res_level) + int'(prev_valid && prev_ready) > int'(prev_level) + level_step)
+          if (int'(res_level) + int'(prev_valid && prev_ready) > int'(prev_level) + level_step + level_extra)
             fail($sformatf("res_level rose from %0d to %0d in one cycle", prev_level, res_level));
         end
       end
@@ -638,6 +738,12 @@ module hist_engine_tb;
     else if (!res_valid)
       level_hold = 1'b0;
 
+    // after a stop of clk_rd the level may take every record written during the stop at once
+    if (level_extra_edges != 0)
+      level_extra_edges--;
+    else
+      level_extra = 0;
+
     prev_valid = res_valid;
     prev_ready = res_ready;
     prev_data = res_data;
@@ -645,6 +751,7 @@ module hist_engine_tb;
     prev_clear = !rd_sync[1];
     if (prev_clear)
       rd_checks_on = 1'b1;
+    last_rd_edge = $realtime;
   end
 
   // ---------------------------------------------------------------------------
@@ -703,10 +810,18 @@ module hist_engine_tb;
   bit reader_released = 1'b0;
   bit pace_on = 1'b0;
   longint pace_due = 0;
+  int reader_taken = 0;
+
+  // The record monitor and the reader share the clk_rd edge, so the reader counts the records
+  // taken from a copy made between edges.
+  always @(negedge clk_rd)
+    reader_taken = rec_index;
 
   always @(posedge clk_rd) begin
     int pass;
     int mode;
+    int pop;
+    int position;
     pass = rec_index / PASS_RECORDS;
     mode = ready_mode;
     if (case_active && pass < MAX_PASSES && pass_reader[pass] >= 0)
@@ -738,16 +853,14 @@ module hist_engine_tb;
         res_ready <= reader_released;
       end
 
-      // Held until seven records are stored, then one record every SCAN_CYCLES clk_core cycles.
-      // The first pop is set 6 cycles after the seventh shows, so that every pop reaches the
-      // write side long before the next pixel start and after the arrival it answers.
+      // Up to pixel 24 a record is taken whenever six are on show, one pop for each arrival.
+      // Pixel 24 waits until pixel 30 has arrived (seven on show), and from then on one record
+      // is taken every SCAN_CYCLES clk_core cycles. The checks are in paced_verdict.
       READY_PACED, READY_PACED_HOLD: begin
-        if (!pace_on && res_level === 4'd7) begin
-          pace_on = 1'b1;
-          pace_due = core_cycles + 6;
-        end
-        if (res_valid && res_ready)
-          pace_due += longint'(SCAN_CYCLES);
+        pop = int'(res_valid && res_ready && rd_sync[1]);
+        position = (reader_taken + pop) % PASS_RECORDS;
+        if (pop != 0)
+          pace_due = core_cycles + longint'(SCAN_CYCLES);
         if (mode == READY_PACED_HOLD && rec_index % PASS_RECORDS >= 24) begin
           // pixels 24 to 31 stored and the trailer left waiting for its entry
           if (!reader_released && res_level === 4'd8) begin
@@ -757,8 +870,14 @@ module hist_engine_tb;
           end
           res_ready <= reader_released;
         end
+        else if (position < 24)
+          res_ready <= int'(res_level) - pop >= 6;
+        else if (position == 24 && !pace_on) begin
+          pace_on = int'(res_level) - pop >= 7;
+          res_ready <= pace_on;
+        end
         else
-          res_ready <= pace_on && core_cycles >= pace_due;
+          res_ready <= core_cycles >= pace_due;
       end
 
       default:
@@ -777,6 +896,7 @@ module hist_engine_tb;
   logic pins_filler = 1'b0;
   int pins_stamps = 0;
   bit filler_run = 1'b0;
+  real drive_edge = 0.0;
 
   // Filler timestamps that reach the core after its last clear. The core takes the word
   // captured at every clk_tdc edge where neither side is being cleared.
@@ -818,6 +938,7 @@ module hist_engine_tb;
     // Inputs change 1 ns after the edge. A non-blocking assignment from this task would be
     // made blocking by Verilator and race the clk_tdc flops.
     @(posedge clk_tdc);
+    drive_edge = $realtime;
     #(DRIVE_DELAY);
     tdc_valid = valid;
     tdc_type = kind;
@@ -1027,6 +1148,8 @@ module hist_engine_tb;
   int pending_dead_index = -1;
   int pending_dead_start = 0;
   real last_rd_reset = 0.0;
+  real run_first_capture = -1.0;
+  real run_last_capture = -1.0;
 
   task automatic settle_dead();
     if (pending_dead_index >= 0) begin
@@ -1198,6 +1321,30 @@ module hist_engine_tb;
           case_stopped = 1'b1;
         end
 
+      // clk_rd stopped just after the reader took the record in FIFO word 6 with nothing behind it.
+      // The scan then writes word 7 and fills the FIFO before the read side has seen word 7 written,
+      // so word 7 is still to be read when the FIFO is full and the write pointer points at it.
+      HOOK_RD_STOP:
+        if (position == 7 && rec_index % 8 == 7 && !injected[pass]) begin
+          injected[pass] = 1'b1;
+          if (res_valid || res_level != 4'd0) begin
+            fail($sformatf("clk_rd stop: a record is already shown (valid %b level %0d)", res_valid, res_level));
+            return;
+          end
+          rd_stopped = 1'b1;
+          repeat (10 * SCAN_CYCLES) @(posedge clk_core);
+          level_extra = 8;
+          level_extra_edges = 6;
+          rd_stopped = 1'b0;
+          for (int c = 0; c < 8 && res_level !== 4'd8; c++)
+            @(posedge clk_rd);
+          if (res_level !== 4'd8)
+            fail($sformatf("clk_rd stop: FIFO not full after the stop (res_level %0d)", res_level));
+          events++;
+          $display("bench: clk_rd stopped for %0d clk_core cycles after record %0d was taken, FIFO full on restart",
+                   10 * SCAN_CYCLES, rec_index - 1);
+        end
+
       default: ;
     endcase
   endtask
@@ -1244,6 +1391,8 @@ module hist_engine_tb;
     case_stopped = 1'b0;
     pending_dead_index = -1;
     last_rd_reset = 0.0;
+    run_first_capture = -1.0;
+    run_last_capture = -1.0;
 
     index = 0;
     while (1) begin
@@ -1255,6 +1404,11 @@ module hist_engine_tb;
       end
       if (command == 8'h00) begin
         link_drive(stim[index][151:0], 1'b0);
+        // link_rx captures the word at the next clk_tdc edge
+        if (index == walk_run_first_word)
+          run_first_capture = drive_edge + 2.0 * period_ns;
+        if (index == walk_run_last_word)
+          run_last_capture = drive_edge + 2.0 * period_ns;
         while (passes_started < MAX_PASSES && walk_start_word[passes_started] <= index)
           passes_started++;
         while (passes_ended < MAX_PASSES && walk_end_word[passes_ended] <= index)
@@ -1527,8 +1681,15 @@ module hist_engine_tb;
     int drops;
     int steady_words;
     real figure;
+    real steady_start;
+    real steady_end;
     ready_mode = READY_ALWAYS;
-    start_reset();
+
+    // Fixed reset, and the case starts at a fixed clk_tdc edge, so the steady pass lies on the
+    // same clk_core edges in every run and build, whatever the seed.
+    full_reset(8, 6, 8, -1);
+    while (tdc_cycles < WORKLOAD_EDGE)
+      link_drive(152'd0, 1'b0);
     run_case("workload", 0);
     if (walk_passes < 2 || exp_total < 2 * PASS_RECORDS) begin
       fail("workload case needs a steady pass and a random-bin pass");
@@ -1552,6 +1713,21 @@ module hist_engine_tb;
     if (steady_words > 0) begin
       $display("bench: steady pass, %0d timestamps counted in %0d full words (%0d more in its marker words)", total, steady_words, walk_partial[0]);
       $display("FIGURE updates_per_kcycle %0d", (1000 * total) / (2 * steady_words));
+    end
+
+    // Steady window: the clk_core cycles that open with an edge at which four counts are written.
+    // Without contention lanes 0-3 of a word are written 8 cycles after its capture edge and
+    // lanes 4-7 9 cycles after, so consecutive full groups write at consecutive edges.
+    if (walk_run_groups < 2 * steady_words || run_first_capture < 0.0 || run_last_capture < 0.0)
+      fail($sformatf("steady pass: %0d full lane groups in a row, fewer than its %0d full words give", walk_run_groups, steady_words));
+    else begin
+      steady_start = run_first_capture + (8 + walk_run_first_half) * period_ns;
+      steady_end = run_last_capture + (9 + walk_run_last_half) * period_ns;
+      if ($rtoi((steady_end - steady_start) / period_ns + 0.5) != walk_run_groups)
+        fail($sformatf("steady window %0.3f to %0.3f ns does not span its %0d lane groups", steady_start, steady_end, walk_run_groups));
+      $display("bench: steady window, %0d clk_core cycles with four count writes, %0.3f to %0.3f ns", walk_run_groups, steady_start, steady_end);
+      $display("FIGURE steady_start_ns %0.3f", steady_start);
+      $display("FIGURE steady_end_ns %0.3f", steady_end);
     end
 
     // random-bin pass: the second
@@ -1831,8 +2007,18 @@ module hist_engine_tb;
     if (events != 1)
       fail($sformatf("%0d rst_rd_n events placed, planned 1", events));
 
-    if (stall_ones - ones != 2 || stall_zeros - zeros != 4 || stall_either - either != 1)
-      fail($sformatf("result stall decided 1 in %0d, 0 in %0d and either in %0d trailers, planned 2, 4 and 1",
+    // clk_rd stopped for ten pixels with the FIFO empty and its next record in word 7
+    start_reset();
+    plan_readers('{READY_ALWAYS});
+    hook_mode = HOOK_RD_STOP;
+    events = 0;
+    run_case("short", 0);
+    hook_mode = HOOK_NONE;
+    if (events != 1)
+      fail($sformatf("%0d clk_rd stops placed, planned 1", events));
+
+    if (stall_ones - ones != 3 || stall_zeros - zeros != 4 || stall_either - either != 1)
+      fail($sformatf("result stall decided 1 in %0d, 0 in %0d and either in %0d trailers, planned 3, 4 and 1",
                      stall_ones - ones, stall_zeros - zeros, stall_either - either));
   endtask
 
