@@ -725,3 +725,128 @@ the records route-15 and route-16 give the figures.
        built on release 1.2's abstract stays legal.
      - ``make check-abstract``, which fails on ``abstract/obs`` and stays
        failed.
+
+Release 1.4
+-----------
+
+Rows U1 to U7 come from a reading of release 1.3 (route-16) and rows V1 to V5
+from a reading of the release 1.4 and 1.5 plans, both before any work on
+them. U4 and U7 wait for the next full build, and V1 to V3 belong to release
+1.5. Rows W1 to W5 are the five surviving mutants, one row each. Release 1.4
+hands off route-16's layout, and run clean-10 is its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The abstract's obstruction was the box of each layer's content, so
+       every build moved it (route-16 against release 1.2: 2.735 to
+       2,092.465 um against 0.335 to 2,092.945 um) and ``make signoff``
+       ended non-zero on ``abstract/obs``.
+     - medium
+     - The views obstruct the whole outline on Metal1 to Metal5 and
+       TopMetal1. The check holds pins, order and shapes to release 1.3's
+       abstract and the obstruction to the outline.
+     - ``make check-abstract`` on the release views, and its two bad cases
+       (``make check-abstract-bad``).
+   * - U2
+     - Release 1.3's clean run built synthesis to placement and the clock
+       stage onward at two earlier commits and then ran sign-off at the
+       release commit without rebuilding, so the release commit itself was
+       never built from nothing.
+     - medium
+     - One ``make signoff SIGNOFF_ARGS=--release`` from an empty ``build/``
+       at the release commit.
+     - Run clean-10.
+   * - U3
+     - clk_core met 2.089 ns insertion and 0.388 ns skew on the global routes
+       and ended at 2.255 and 0.457 ns once routed, and three tools gave its
+       skew as 0.492, 0.457 and 0.439 ns without saying what each counted.
+     - medium
+     - Each stage of the routed build measured alike, and the three figures
+       reconciled by sink set and parasitics. The next full build acts on it
+       (plan, section Release 1.4).
+     - ``make clock-rounds``, run record clean-10, section Clock tree.
+   * - U4
+     - The settings' pending and active copies hang below two gates that
+       share only a late tap, so their functional path carries about 1.1 ns
+       of uncommon clock delay into hold (+0.069 ns, under the flow's
+       0.08 ns margin), and hold-fix area rose from 1.33% to 1.53%.
+     - medium
+     - For the next full build: both gates' branches under one feed, and a
+       scan order that keeps hops inside a branch where it can.
+     - Open, next full build's hold table.
+   * - U5
+     - Five mutants survive (three since release 1.0, two in release 1.3's
+       gate logic), each argued unobservable but neither caught nor proved.
+     - low
+     - A test for each where an input sequence reaches it, else its reason
+       and a bounded proof (rows W1 to W5).
+     - Sign-off ``mutants`` and ``make proofs``.
+   * - U6
+     - The kit's extra DRC rules had run on no release, and the stricter
+       antenna deck had last run by hand on route-11.
+     - medium
+     - The extra rules run through sign-off's ``drc`` in a configuration of
+       their own, and the stricter antenna deck is a make target with a bad
+       case, both in ``make signoff``.
+     - Runs extra-16, antenna-16 and clean-10.
+   * - U7
+     - The worst setup path has been the same since route-11: ``acc_pixel``
+       through the per-pixel window lookup to ``map_valid``, 5.8 ns of logic
+       in twelve levels, +0.318 ns at 144 MHz. A faster grade fails on it
+       first.
+     - medium
+     - For release 1.5: the lookup split over two clk_core stages (V1).
+     - Open, release 1.5.
+   * - V1
+     - Moving the window lookup to the clk_tdc side gains nothing, because
+       the rate converter loads half a clk_tdc cycle after the link register,
+       and a full cycle there costs two clk_core cycles more than lanes 4 to
+       7 may take. A lookup ahead of the marker's decode would also bin the
+       rest of a start marker's word with the old windows.
+     - high
+     - For release 1.5: the lookup stays in the clk_core pipeline over two
+       stages, which brings lanes 4 to 7 to exactly 10 cycles.
+     - Open, release 1.5 (``settings`` case and the latency runs).
+   * - V2
+     - At 160 MHz every clk_core path loses 0.673 ns, so every endpoint that
+       power recovery left between +0.30 and +0.673 ns fails, the same-word
+       loop among them (about -0.33 ns), and the SRAM read leaves about
+       0.3 ns before the capture flop's setup.
+     - high
+     - For release 1.5: a trial through placement at 160 MHz that lists
+       every endpoint under +0.673 ns by class first; the loop's increment
+       computed ahead and selected late; the SRAM clock lead raised to what
+       the capture needs.
+     - Open, release 1.5.
+   * - V3
+     - The crossings are bounded at 6.9 ns, longer than a 6.25 ns clk_core
+       period, so two Gray pointer steps on consecutive edges could be
+       sampled as a wrong code and the fill level overstated.
+     - high
+     - For release 1.5: its constraints bound the crossings at 6.0 ns, and
+       its limits set ``max_delay_ns`` to 6.0.
+     - Open, release 1.5.
+   * - V4
+     - A release run over 10,000 cells leaves the extra DRC rules out, so a
+       GDS repaired for them would be checked by the main rules alone.
+     - medium
+     - The extra rules run in their own configuration, which ``make
+       signoff`` runs too. They marked nothing on route-16, so no repair
+       stage was needed.
+     - Runs extra-16 and clean-10.
+   * - V5
+     - The power window was fixed in nanoseconds, and the steady pass moves
+       with the clock period, so at 6.25 ns about 13% of the window would
+       fall in drain and scan.
+     - medium
+     - The workload run prints its steady pass's start and end as figures,
+       and the block's power window names them.
+     - Sign-off ``power`` in run clean-10.

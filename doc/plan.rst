@@ -1751,3 +1751,113 @@ aims (2.255 and 0.457 ns at slow once routed, against 2.2 and 0.40 ns, though
 the global routes met both) and the SRAM lead aim (0.103 to 0.267 ns), and
 the abstract's obstruction boxes moved inside release 1.2's (run record
 route-16).
+
+Release 1.4: hand-off completion
+--------------------------------
+
+Release 1.4 hands off route-16's layout as it is, with the gaps of release
+1.3's hand-off closed. No stage before the views changes, so a build of the
+release commit repeats route-16's final DEF.
+
+Abstract
+~~~~~~~~
+
+The abstract obstructs the whole outline, one rectangle on each of Metal1 to
+Metal5 and TopMetal1, and leaves TopMetal2 to the chip's grid. OpenROAD's
+abstract obstructs the box of each layer's content instead, which moved by up
+to 2.4 um from one build to the next and left thin strips open along the
+short edges where the copies abut. Pins, pin order and shapes stay release
+1.3's, and ``make check-abstract`` holds them to release 1.3's abstract and
+the obstruction to the outline.
+
+Layout decks
+~~~~~~~~~~~~
+
+A release run of a block over 10,000 cells gives sign-off's DRC the kit's main
+rules only. The extra rules run through the same ``drc`` check in
+``signoff/hist_engine_extra.toml``, which ``make signoff`` runs beside the
+block's configuration, so the released GDS is checked with them. Had they
+marked anything, the repair would have been a flow stage on route-16's routed
+database that make rebuilds, checked again by them. They marked nothing.
+The stricter antenna deck is the make target ``check-antenna-strict``, which
+judges a cumulative metal ratio above 220 as a failure, the bound that
+sign-off's help gives for that deck.
+
+Power window
+~~~~~~~~~~~~
+
+The steady pass of the workload moves with the clock period, so the block's
+power window is taken from the run itself: the workload prints the start and
+end of its steady pass as the figures ``steady_start_ns`` and
+``steady_end_ns``, and ``[power]`` names them. The whole-run configuration
+has no window.
+
+Clock tree after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-rounds`` times clk_core at slow on the global routes, after
+detailed routing and after each post-route round, each stage on its own
+parasitics and with the SDC's derates taken out. In route-16 (and in its
+release run, which repeats it) the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - insertion (ns)
+     - skew (ns)
+     - skew without SRAM pins (ns)
+     - SRAM lead (ns)
+   * - global routes, estimated
+     - 2.089
+     - 0.388
+     - 0.315
+     - 0.126 to 0.218
+   * - detailed routes, nominal extraction
+     - 2.282
+     - 0.480
+     - 0.445
+     - 0.102 to 0.266
+   * - detailed routes, slow capacitance (times 1.12)
+     - 2.358
+     - 0.517
+     - 0.464
+     - 0.108 to 0.287
+   * - after the rounds (final)
+     - 2.328
+     - 0.492
+     - 0.439
+     - 0.109 to 0.288
+
+The aims are lost between the global and the detailed routes. The estimate
+the clock stage balances on gives every leaf 0 to 0.25 ns less delay than the
+extracted wires at nominal capacitance (0.13 ns on average), and the branch
+means move by 0.10 (bank 4) to 0.17 ns (bank 3), so branches balanced on the
+estimate part by up to 0.07 ns. The scan unit's gated clock copies move most.
+The estimate also leaves out the slow corner's capacitance factor, another
+0.04 to 0.09 ns a leaf. The post-route rounds then pull insertion and skew
+back by about 0.03 ns: the first sizes 181 leaves up and delays 19 capture
+leaves for setup, the second delays 36, and the shift and closing rounds move
+none by 10 ps or more.
+
+The three skew figures quoted for route-16 are the same tree counted three
+ways. The flow's report (0.492 ns) and the own check now (0.492 ns) take
+every clk_core sink, the 16 SRAM clock pins included, on the slow corner's
+parasitics. Sign-off's ``clock_skew_ns`` (0.439 ns) counts registers only,
+and reads 0.439 ns on the same parasitics without the SRAM pins. The own
+check's earlier 0.457 ns came from its own extraction at nominal
+capacitance, which gave 2.255 ns of insertion; it now scales capacitance by
+the corner's factor as the flow and sign-off do. The targets in the README
+are the own check's, with the SRAM pins.
+
+The next full build should therefore:
+
+- give the clock stage's estimate the slow corner's capacitance factor, so
+  that the global-route figures are judged on the same footing as the routed
+  ones;
+- balance the branches on a calibrated estimate, scaling each layer's clock
+  wire by the ratio of extracted to estimated delay that route-16 shows,
+  or route the clock nets in detail before the last balancing step;
+- place the pending and active settings branches under one feed (review,
+  row U4), which also removes most of the 1.1 ns of uncommon clock delay
+  on their hold path.
