@@ -527,8 +527,9 @@ frozen design of route-13, and its record gives the figures.
      - The row now asks for at most six stored records at every pixel start.
        The bench places its pops about 100 cycles ahead of each pixel start
        and takes the arrival of pixel 30's record as the mark for pixel 31.
-     - ``+test=stall``, paced pass. The check rests on that margin, which
-       is listed as a weakness.
+     - ``+test=stall``, paced pass. The check rested on that margin until
+       release 1.4, which judges it from port times alone (Verification,
+       section Result stall).
    * - G4
      - A full FIFO of the previous pass's records counted for the next pass,
        though the reader may drain it before that scan starts.
@@ -561,9 +562,10 @@ frozen design of route-13, and its record gives the figures.
      - ``tb/run_bench.sh`` (the bin-latency runs) keeps its own list of tests
        and is locked, so it does not run ``+test=stall``.
      - low
-     - None. The sign-off bench runs ``stall`` from the patched
-       ``design.json``.
-     - Sign-off ``bench`` of ``signoff/hist_engine_eco.toml``.
+     - None in release 1.2. Since release 1.4 the script takes its runs
+       from ``design.json``.
+     - Sign-off ``bench`` of ``signoff/hist_engine_eco.toml``, and
+       ``tb/run_bench.sh`` since release 1.4.
 
 Release 1.3
 -----------

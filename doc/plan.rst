@@ -1624,9 +1624,9 @@ accumulates far longer than it scans, so we judge power in the run's steady
 pass, where all four lanes write a bank in every cycle and nothing is dropped.
 An RTL simulation of the workload with a probe on the banks' count writes put
 that pass at 3,093.6 to 11,995.8 ns (1,282 cycles). The block's configuration
-gives sign-off the window 3,110 to 11,980 ns as ``[power]``, a cycle or two
-inside it at each end. The bench is locked, so the run and its times are
-fixed. Static IR drop is judged at that power, which is the harder case, and
+gave sign-off the window 3,110 to 11,980 ns as ``[power]`` in release 1.3.
+Since release 1.4 the workload prints the pass's edges and the window names
+them (section Release 1.4). Static IR drop is judged at that power, which is the harder case, and
 the whole run is measured by a configuration of its own
 (``signoff/hist_engine_whole.toml``, ``make power-whole``) so that no change
 buys steady power with scan power.
