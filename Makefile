@@ -46,6 +46,7 @@ ci-early: global-place
 # Own checks of what the sign-off command does not measure
 include checks/checks.mk
 include checks/hold.mk
+include formal/formal.mk
 
 # Reference for the clock gates of release 1.3: the RTL with flow/ungated.patch
 # taken back, through the flow's synthesis settings, and sign-off's equiv of

@@ -852,3 +852,42 @@ hands off route-16's layout, and run clean-10 is its release run.
      - The workload run prints its steady pass's start and end as figures,
        and the block's power window names them.
      - Sign-off ``power`` in run clean-10.
+   * - W1
+     - Mutant: ``write_accept`` stuck at 1 in the enable of ``result_fifo``'s
+       word 7 gate. With ``clk_rd`` slow or stopped, the reader takes word 6
+       with nothing behind it, the scan fills the FIFO from word 7, and word 7
+       is rewritten with the waiting record before it is read.
+     - medium
+     - The interface allows any ``clk_rd`` up to 100 MHz and a stopped one,
+       and ``stall`` stops it in exactly that state.
+     - Sign-off ``mutants`` (caught by ``+test=stall``).
+   * - W2
+     - Mutant: ``sweep_addr[4]`` of bank 4 inverted. The sweep clears all
+       256 words in another order and ends on the same edge, and only an op
+       in the first cycle after it could see the order.
+     - low
+     - None needed: no op comes that early.
+     - ``make proofs`` (bank unit, proved unbounded under that assumption).
+   * - W3
+     - Mutant: ``bin_count[6]`` forced on the hold path of ``scan_unit``,
+       read only inside an unbroken block of valid bins.
+     - low
+     - None needed.
+     - ``make proofs`` (scan unit, proved unbounded from reset alone).
+   * - W4
+     - Mutant: bit 1 of ``wreq_hold`` stuck at 1. The write side's flush
+       after a core reset ends two clk_core cycles early; at the ports only
+       the time of a record under a read clock below about 3 MHz moves, with
+       the same data, and the interface fixes no such time.
+     - low
+     - None in this release. The hold guards against skew between the
+       synchroniser bits, which a zero-delay simulation does not show.
+     - Open: ``make proof-94`` finds the unit's ``wr_space`` differing, so
+       no proof stands, and no specified port behaviour catches it.
+   * - W5
+     - Mutant: slot 0 against the first arrival stuck at 1 in bank 6 of
+       ``bank_xbar``, which matters only when a stored head is not popped.
+     - low
+     - None needed: a bank pops its head whenever it holds one.
+     - ``make proofs`` (crossbar unit, proved unbounded under that
+       assumption).

@@ -222,10 +222,12 @@ The sign-off mutation check catches 30 of 30 mutants over all modules and 16 of
 20 in control logic, against bars of 26 and 14. The ``stall`` run catches the
 mutant in the enable of word 7's clock gate in ``result_fifo`` with its stopped
 read clock (see Stopped read clock above). The four survivors below were traced
-through the RTL and through the mutated netlist. Each changes no value at a
-port under any input that the interface allows, for the reason given. The tool
-did not prove them equivalent within its time, so they stay listed here as
-weaknesses of the bench (design review, rows Q4 and S2).
+through the RTL and through the mutated netlist, and sign-off's own proof did
+not decide any of them within its time. Three changes no value at a port for
+the reason given, and a proof of its unit backs the reason (Proofs below). The
+fourth, in ``wreq_hold``, moves only the time of a record after a core reset
+under a slow or stopped read clock, which the interface leaves free, and its
+unit proof fails, so it stays open (design review, rows W1 to W5).
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +264,8 @@ weaknesses of the bench (design review, rows Q4 and S2).
        reset. Only with ``clk_rd`` stopped from the core reset until the scan
        waits for the flush does the first record leave two clk_core cycles
        sooner, with the same data, levels and flag. The interface fixes no such
-       time, so no check can be made on it.
+       time, so no check can be made on it. Open: its unit miter fails on
+       ``wr_space`` (``make proof-94``), so no proof stands.
    * - ``bank_xbar``: position compare of bank 6 stuck at 1
      - The stuck compare is slot 0 against the first arrival of the cycle
        (``fill`` 0, rank 0). With entries stored, that arrival then overwrites
@@ -274,6 +277,55 @@ weaknesses of the bench (design review, rows Q4 and S2).
        sweep starts, ``config`` accepts timestamps only in ACCUM, which comes
        after the sweep, and the scan starts only with every queue and the
        pipeline empty and accepts nothing until it ends.
+
+Proofs
+~~~~~~
+
+``make proofs`` runs a SymbiYosys miter for each of the three survivors that no
+port sequence reaches: the unit's RTL beside a copy with the mutation (a patch
+that reproduces sign-off's mutated netlist), from one arbitrary power-up state
+and a reset, asserting that every output of the unit agrees in every cycle.
+Each unit's legal inputs are assumptions, and ``formal/README.rst`` gives the
+logic in the design that guarantees each one. All three are proved unbounded
+by k-induction, in about three minutes together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit
+     - assumed of the inputs
+     - result
+   * - ``sweep_addr[4]`` of bank 4 inverted
+     - ``bank_update`` with a behavioural SRAM
+     - reset held four cycles; no queue or scan op during the sweep and the
+       three cycles after it; outputs compared out of reset
+     - proved, k = 1 (z3), 144 s
+   * - ``bin_count[6]`` on the hold path
+     - ``scan_unit``
+     - reset held four cycles
+     - proved, k = 2, 7 s
+   * - bank 6 position compare
+     - ``bank_xbar``
+     - reset held four cycles; each bank pops whenever its queue holds an
+       entry
+     - proved, k = 2, 3 s
+   * - bit 1 of ``wreq_hold``
+     - ``result_fifo``, both clocks free
+     - reset held four cycles
+     - counterexample at step 19: ``wr_space`` shows 8 while the original
+       shows 0
+
+The second assumption of the bank proof is not free: at the unit, an op to
+word 254 in the first cycle after the sweep takes the bypass in the original
+and the SRAM in the mutant. It holds in the block because the sequencer
+leaves its clear state only when the sweep ends and a timestamp then needs a
+start marker, the mapper and the queue. ``make proofs-bad`` runs the same
+miters on three mutants that the bench catches, and each fails in the first
+cycles after reset, though on the hints that the copies' registers agree
+rather than on an output (one of them on an output too). The proofs are not
+part of sign-off and do not replace its mutant check, which still counts the
+three as survivors.
 
 Gate level, scan shift and four-state runs
 ------------------------------------------
