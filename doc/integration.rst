@@ -587,7 +587,8 @@ of a block over 10,000 cells takes the main rules only, so the extra rules run
 in a sign-off configuration of their own (``signoff/hist_engine_extra.toml``,
 sign-off's ``drc`` alone), which ``make signoff`` runs beside the block's. On
 route-16's GDS (run extra-16) the main and extra rules together, 862 KLayout
-rules, left no marker, in 937 s on eight threads.
+rules, left no marker, in 937 s on eight threads, and the release run
+(clean-10) repeated that in 760 s on four threads.
 
 The kit's antenna deck counts a gate as protected by any diode that its net
 reaches, even one that only a higher metal joins. ``make check-antenna-strict``
@@ -595,7 +596,8 @@ runs a stricter copy of the deck, made at run time from the kit's as sign-off's
 help gives it (section closing), in which only a diode already on the gate's
 own net protects it. On route-16's GDS (run antenna-16, 474 s on one thread)
 it marks two gates inside one scan flop, ``bank[0].update/early[0].value[10]``,
-at a cumulative metal ratio of 201.5 against the kit's 200. Sign-off's help
+at a cumulative metal ratio of 201.5 against the kit's 200, and clean-10 marks
+the same two. Sign-off's help
 lets a ratio of up to 220 stand under this deck, and the check fails only
 above that. Sign-off's own antenna check and the kit's deck pass the block.
 

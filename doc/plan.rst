@@ -1836,9 +1836,12 @@ means move by 0.10 (bank 4) to 0.17 ns (bank 3), so branches balanced on the
 estimate part by up to 0.07 ns. The scan unit's gated clock copies move most.
 The estimate also leaves out the slow corner's capacitance factor, another
 0.04 to 0.09 ns a leaf. The post-route rounds then pull insertion and skew
-back by about 0.03 ns: the first sizes 181 leaves up and delays 19 capture
-leaves for setup, the second delays 36, and the shift and closing rounds move
-none by 10 ps or more.
+back by about 0.03 ns: the first makes 181 leaves earlier (slow leaves sized
+up) and 19 capture leaves later for setup (the settings' pending copies, buf_8
+to buf_2), the second makes 36 of those leaves 20 ps earlier again, and the
+shift round and the closing round with the finish move none by 10 ps or more.
+The closing round writes no parasitics of its own, so the final database
+stands for it.
 
 The three skew figures quoted for route-16 are the same tree counted three
 ways. The flow's report (0.492 ns) and the own check now (0.492 ns) take

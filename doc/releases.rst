@@ -361,3 +361,25 @@ release 1.1 (2.255 and 0.457 ns against 2.2 and 0.40), which route-13 met, and
 the SRAM lead aim, which route-13 missed too (run record route-16). Sign-off's
 ``equiv`` proves the final database against the RTL without the new clock
 gates (``make equiv-ungated``).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit cf7be98, run clean-10 on route-16's layout. It hands off
+release 1.3's block with the gaps of its hand-off closed, and no stage before
+the views changed: the kit's extra DRC rules marked nothing on route-16's GDS
+(run extra-16), so no repair stage was needed and clean-10's final DEF is
+route-16's. The abstract obstructs the whole outline on Metal1 to Metal5 and
+TopMetal1, so ``make check-abstract`` passes. ``make signoff`` now runs the
+extra rules through sign-off's ``drc`` in a configuration of its own and the
+stricter antenna deck as an own check. The testbench catches the mutant in
+word 7's clock gate with a stopped read clock, judges the paced reader from
+port times, and prints the workload's steady pass, which the power window
+names, so the window follows the clock period. Three of the four survivors
+left are proved on their units (``make proofs``, added in c0c0b27 after the
+release commit with only their own make targets), and one stays open.
+
+Clean-10 built the release commit in a fresh clone from an empty ``build/``
+with an empty HOME and eight threads, in one ``make signoff
+SIGNOFF_ARGS=--release``. Its record, with the clock tree measured at each
+routed stage, is run record clean-10.

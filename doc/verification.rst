@@ -331,7 +331,7 @@ Gate level, scan shift and four-state runs
 ------------------------------------------
 
 - The sign-off ``gatesim`` check runs the bench on the synthesised and on the
-  final netlist. It passed in the clean-1 run and in route-16, and it passes
+  final netlist. It passed in the clean-1 run, in route-16 and in clean-10, and it passes
   with the bench of the stopped read clock and the paced reader, from every
   start on both netlists.
 - The own scan shift simulation (``make check-scan-shift``, Icarus with the

@@ -348,3 +348,40 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 684,673 (54.5%)
      - :doc:`route-16`
+   * - extra-16
+     - 2026-12-25
+     - sign-off's ``drc`` with the kit's extra rules on route-16's GDS
+       (``signoff/hist_engine_extra.toml``): 862 rules, no marker, 937 s
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 684,673 (54.5%)
+     - :doc:`clean-10`
+   * - antenna-16
+     - 2026-12-25
+     - the stricter antenna deck (``make check-antenna-strict``) on
+       route-16's GDS: two gates of one scan flop at a ratio of 201.5,
+       within the 220 allowed, 474 s
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 684,673 (54.5%)
+     - :doc:`clean-10`
+   * - clean-10
+     - 2026-12-25
+     - release 1.4: fresh clone of cf7be98, one ``make signoff
+       SIGNOFF_ARGS=--release`` from an empty ``build/``; final DEF
+       identical to route-16's, SIGNOFF PASS in both configurations with the
+       record repeated, extra DRC rules clean, every own check passing,
+       76 minutes
+     - +0.318 (clk_core)
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 684,673 (54.5%)
+     - :doc:`clean-10`
