@@ -58,6 +58,8 @@ RM_IHPSG13_2P_256x32_c2_bm_bist macro (
 );
 
 // The macro does not define a read of the word that port B writes on the same edge.
+// bank_update never issues such a read, in any mode or clock ratio: its read
+// enable leaves out an address equal to that of the write in flight.
 always @(posedge clk)
   if (rd_en && wr_en)
     assert (rd_addr != wr_addr);

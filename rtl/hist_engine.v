@@ -87,6 +87,7 @@ module hist_engine #(
   rate_conv converter (
     .clk        (clk_core),
     .rst_n      (rst_core_sync_n),
+    .scan_en    (scan_en),
     .link_word  (link_word),
     .link_phase (link_phase),
     .lane_valid (lane_valid),

@@ -10,6 +10,7 @@
 module rate_conv (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input      [151:0] link_word,
   input              link_phase,
   output reg [3:0]   lane_valid,
@@ -51,9 +52,21 @@ module rate_conv (
       hold_word <= link_word;
   end
 
-  // The phase must not have moved at the edge that loaded the holding register
+  // The phase must not have moved at the edge that loaded the holding register.
+  // This guards the functional multicycle, so it is off in shift, where one test
+  // clock drives all three clock ports, and stays off until the reset acts, since
+  // a shift leaves test data as power-up does. check_on drives nothing else.
+  reg check_on;
+
+  always @(posedge clk) begin
+    if (scan_en)
+      check_on <= 1'b0;
+    else if (!rst_n)
+      check_on <= 1'b1;
+  end
+
   always @(posedge clk)
-    if (issue_lower)
+    if (check_on && !scan_en && issue_lower)
       assert (link_phase == phase_sample);
 
   // Output lanes, lower half first
