@@ -58,16 +58,28 @@ SYNTH_SETTINGS = PLATFORM DESIGN_NAME SYNTH_HDL_FRONTEND LIB_FILES ADDITIONAL_LE
 # Passed on to ORFS, so that they can be set on make's command line too
 SYNTH_TUNABLES = SYNTH_HDL_FRONTEND ABC_CLOCK_PERIOD_IN_PS ABC_AREA SYNTH_HIERARCHICAL
 
+# The RTL's changes since release 1.4 touch assertions only, and any change to
+# the elaborated RTL moves Yosys's results in unrelated modules. Synthesis
+# therefore reads a copy of rtl/ with flow/release_rtl.patch taken back, which
+# keeps the released netlist. Sign-off's rtl check proves the final database
+# against the RTL as it stands.
+RELEASE_RTL_PATCH = flow/release_rtl.patch
+SYNTH_RTL = $(BUILD)/release_rtl
+
 $(BUILD)/synth.key: FORCE
-	@$(STAMP) $@ "$(call settings,$(SYNTH_SETTINGS))" $(VERILOG_FILES)
+	@$(STAMP) $@ "$(call settings,$(SYNTH_SETTINGS))" $(VERILOG_FILES) $(RELEASE_RTL_PATCH)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	@mkdir -p $(LOGS) $(REPORTS)
-	rm -rf $(ORFS_WORK)
+	rm -rf $(ORFS_WORK) $(SYNTH_RTL)
+	mkdir -p $(SYNTH_RTL)/rtl
+	cp $(VERILOG_FILES) $(SYNTH_RTL)/rtl/
+	patch -s -R -p1 -d $(SYNTH_RTL) < $(RELEASE_RTL_PATCH)
 	start=$$(date +%s); \
 	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 		$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 		NUM_CORES=$(NUM_CORES) $(foreach name,$(SYNTH_TUNABLES),$(name)="$($(name))") \
+		VERILOG_FILES="$(addprefix $(CURDIR)/$(SYNTH_RTL)/rtl/,$(notdir $(VERILOG_FILES)))" \
 		synth > $(LOGS)/1_synth.log 2>&1 \
 		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
 	echo "stage synth: done in $$(( $$(date +%s) - start )) s"
