@@ -329,8 +329,13 @@ The timing models turn these budgets into constraints at the ports, which
 include the insertion delay of the block's own clock trees. In route-16's fast
 model, for example, ``tdc_code[0]`` must be held 0.76 ns after the ``clk_tdc``
 edge at the port and ``thru_in_data[0]`` 0.50 ns after ``clk_rd``.
-The chip therefore balances its clocks to the block's clock ports, not to the
-registers.
+The budgets hold when the chip balances each clock to the block's registers.
+It delivers the clock to the block's clock port earlier than to its own
+registers at the other end of each port, by the block's insertion, which the
+models give as the clock tree path (``clk_tdc`` 2.09 to 2.19 ns at slow, 0.89
+to 0.93 ns at fast). A chip that balances at the clock ports must instead hold
+the link for 1.85 ns at slow and 1.14 ns at typical, and ``thru_in_*`` and
+``res_ready`` for up to 1.36 and 1.44 ns at slow.
 
 Hold closure
 ------------
@@ -347,7 +352,7 @@ copy of the pending settings into the active ones. Hold is repaired 0.08 ns
 above zero from the clock-tree stage on, and the last repair rounds after
 routing left it just under that margin. The report *hist_engine hold closure*
 describes how the repair was kept this small, and hold at the chip's ports
-must be checked with the fast model (see Port budgets).
+must be checked with the model of every corner (see Port budgets).
 
 Hand-off views
 --------------

@@ -18,7 +18,9 @@ records. The block behind these ports is described in the plan.
        res_valid, res_level, res_ready, scan_en, scan_in, scan_out);
 
 ``QUEUE_DEPTH`` (default 3, 2 to 8) sets the depth of each bank queue and with
-it the drop behaviour under contention.
+it the drop behaviour under contention. At depths 5 to 8 a queue holds at most
+``QUEUE_DEPTH`` - 1 entries, since a cycle adds at most four and a head issues
+in every cycle that starts with one.
 
 
 Ports
@@ -309,8 +311,10 @@ The block also keeps these counters, which the records show:
        the start marker
    * - dead-time counter
      - 16
-     - plus 1 per discarded valid timestamp, saturating, restarts from the
-       current cycle's discards when a trailer takes its value
+     - plus 1 per discarded valid timestamp, saturating. The trailer takes
+       the count one edge before it is written into the FIFO. It counts the
+       discards of groups that reached ``config`` up to three edges before
+       that write, and the discards of later groups start the next count.
    * - early count [p]
      - 16 x 32
      - plus 1 per zoom hit below the window start, saturating, cleared when
@@ -417,7 +421,11 @@ starts from 0, and so does every pass after a trailer, so a flag set in one
 pass never shows in the next one. A ``rst_rd_n`` during the scan holds the
 write side's space at 0 until the flush handshake is done, so the scan can wait
 there even with a reader that is always ready. Such a reset can therefore set
-the flag in a pass where the table gives 0, but it never clears it. The design
+the flag in a pass where the table gives 0, but it never clears it. The flush
+that ``rst_core_n`` starts does the same until its handshake is done, which
+takes several ``clk_rd`` cycles and waits while ``clk_rd`` is stopped. With a
+slow or stopped ``clk_rd``, the first pass after ``rst_core_n`` can therefore
+have the flag set where the table gives 0. The design
 that make builds without the release 1.2 change gives 0 in every case.
 
 
@@ -459,16 +467,31 @@ low across at least four rising edges of its own clock, with that clock running
        where the release acts. The engine clears its histograms for 256
        cycles, in which timestamps are counted dead and packets are applied.
        It then waits for a start marker with all settings at their reset
-       values, and the next trailer carries pass number 0.
+       values, and the next trailer carries pass number 0. A marker starts a
+       pass only when its group reaches ``config`` at least 257 edges after
+       the edge where the release acts, that is when ``link_rx`` captures it
+       at least 254 ``clk_core`` cycles after that edge (lanes 4-7: 253).
+       Earlier markers are ignored.
    * - ``rst_rd_n``
      - ``res_valid``, ``res_level``, ``res_data`` and ``thru_out_valid`` are
        0. ``res_ready`` and ``thru_in_valid`` are ignored.
      - The through-bus passes the word sampled at the edge where the release
-       acts. Records appear once the flush is done.
+       acts. Records appear once the flush is done, at most 9 ``clk_rd``
+       cycles plus 8 ``clk_core`` cycles after the edge where the release
+       acts.
 
-A reset empties the FIFO on both sides. The records still in it are lost, and
-so is a record that the scan writes while the flush runs. The scan carries on
-with its later records once the flush is done.
+After ``rst_rd_n`` the records in the FIFO are lost, and so are those that the
+scan writes before the flush is done: at most the two pixel records already
+started, and the trailer if its entry was reserved, so that pass can end
+without its trailer. The scan carries on with its later records once the flush
+is done. After ``rst_core_n`` the read side goes on presenting the FIFO's
+records up to the second ``clk_rd`` edge after the edge where the reset acts
+(one edge later when the first misses the synchroniser's setup window). The
+record then on the port is detached, and the rest are lost.
+
+At power-up, ``rst_core_n`` must act before the release of ``rst_rd_n`` acts,
+for example with all three resets asserted together. The port then presents no
+record before the scan writes one.
 
 
 Where requests meet
@@ -505,7 +528,11 @@ Where requests meet
        relative to the start and end markers.
    * - markers during clear, drain or scan
      - Ignored and counted nowhere. The next pass starts at the first marker
-       after the scan has finished.
+       after the scan has finished. SCAN ends at the edge after the one that
+       writes the trailer into the FIFO, so a marker whose group reaches
+       ``config`` two or more edges after that write starts the next pass.
+       With the FIFO empty, the trailer reaches the port at the third
+       ``clk_rd`` edge after its write.
    * - push and pop in one FIFO cycle
      - Independent. The write side sees the freed entry once the read pointer
        has crossed its synchroniser, and the read side sees the new record once

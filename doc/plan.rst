@@ -282,6 +282,12 @@ FIFO flush handshake start from the reset values and finish by themselves after
 release, so neither lengthens the reset. While the flush runs the write side
 reports no space and the read side presents no new record.
 
+A flush takes four synchroniser crossings one after another, and the side that
+was reset holds its request two cycles more (see `Flush handshakes`_). It is
+done within 9 cycles of that side's clock plus 8 of the other side's after the
+edge where the release acts, or 7 plus 6 when no crossing misses its setup
+window. A stopped clock holds it.
+
 
 Link packets
 ============
@@ -447,7 +453,8 @@ in two consecutive cycles, so "the same cycle" below means one group of four.
        (``scan_start`` pulse)
      - markers ignored, timestamps counted dead
    * - SCAN
-     - the scan unit reports done, after the trailer is in the FIFO
+     - the scan unit reports done, at the edge after the one that writes the
+       trailer into the FIFO
      - markers ignored, timestamps counted dead
 
 The start marker copies the whole pending settings copy into the active copy,
@@ -667,7 +674,7 @@ window gives peak code 1206 and the start 1142.
 
 A pixel's reads start only when the FIFO's write-side space minus the records
 already in flight in the scan is above zero, so the scan waits while the FIFO is
-full and never loses a record.
+full and loses no record except to ``rst_rd_n``.
 
 
 Records
