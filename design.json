@@ -73,7 +73,8 @@
       "+test=reset_rd",
       "+test=reset_min",
       "+test=reset_sweep",
-      "+test=stall"
+      "+test=stall",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

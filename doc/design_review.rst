@@ -891,3 +891,30 @@ hands off route-16's layout, and run clean-10 is its release run.
      - None needed: a bank pops its head whenever it holds one.
      - ``make proofs`` (crossbar unit, proved unbounded under that
        assumption).
+
+After release 1.4
+-----------------
+
+Row X1 is a fault found in an RTL simulation of scan shift after release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The rate converter's assertion on the link phase assumed function
+       mode. One test clock on all three clock ports toggles the phase at
+       every core edge, so a chip-level RTL simulation of a scan load
+       stopped inside the block at the third test clock edge.
+     - medium
+     - ``rate_conv`` takes ``scan_en`` and checks only in function mode, once
+       the reset has acted after a shift. The SRAM wrapper's address
+       assertion holds in every mode. No cell changes (run shift-16).
+     - The bench run ``shift``, which fails on the RTL before the fix with
+       ``rate_conv.v:57: Assertion failed``.
+

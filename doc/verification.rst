@@ -49,6 +49,12 @@ Bench runs
    * - ``stall``
      - the result-stall flag in every trailer, readers as in Result stall
        below, and ``clk_rd`` stopped with the FIFO's next record in word 7
+   * - ``shift``
+     - scan shift as the chip drives it (700 edges of one 40 ns test clock on
+       all three clock ports, ``scan_en`` high, raw resets high), then all
+       three resets and ``basic``. The port monitors rest from the shift
+       until the resets act, as at power-up, so the run also passes on the
+       final netlist, where the chains carry test data.
 
 Result stall
 ------------

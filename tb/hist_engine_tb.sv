@@ -21,6 +21,8 @@ module hist_engine_tb;
   localparam int READY_PACED_HOLD = 6;
   localparam int SCAN_CYCLES = 128;
   localparam int RD_SETTLE = 60;
+  localparam int SHIFT_EDGES = 700;
+  localparam real SHIFT_PERIOD = 40.0;
 
   localparam int HOOK_NONE = 0;
   localparam int HOOK_TDC = 1;
@@ -91,32 +93,47 @@ module hist_engine_tb;
   real watchdog_us = 8000.0;
   bit finished = 1'b0;
 
-  // clk_core and clk_tdc from one process, so their rising edges share a time step
+  // The ports carry chain data from the start of a scan shift until the resets act after it.
+  // The port monitors stand down while this is set and then start again as from power-up.
+  bit shifting = 1'b0;
+
+  // clk_core and clk_tdc from one process, so their rising edges share a time step. With
+  // clocks_stopped set, a high clk_tdc takes one more clk_core edge to fall, and then whole
+  // clk_core periods are skipped, so both stop low and keep their phase.
+  bit clocks_stopped = 1'b0;
   bit tdc_edge_now = 1'b0;
-  initial begin
+  initial begin : core_clock
+    bit pulse;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.944;
     forever begin
       #(period_ns / 2.0);
-      tdc_edge_now = !tdc_edge_now;
-      clk_tdc = tdc_edge_now;
-      clk_core = 1'b1;
+      pulse = !clocks_stopped || tdc_edge_now;
+      if (pulse) begin
+        tdc_edge_now = !tdc_edge_now;
+        clk_tdc = tdc_edge_now;
+        clk_core = 1'b1;
+      end
       #(period_ns / 2.0);
-      clk_core = 1'b0;
+      if (pulse)
+        clk_core = 1'b0;
     end
   end
 
   // clk_rd starts at an odd offset and stays asynchronous. A stop skips whole periods, so the
   // edges keep their phase.
   bit rd_stopped = 1'b0;
-  initial begin
+  initial begin : rd_clock
+    bit pulse;
     void'($value$plusargs("rd_offset_ns=%f", rd_offset_ns));
     #(rd_offset_ns);
     forever begin
-      if (!rd_stopped)
+      pulse = !rd_stopped && !clocks_stopped;
+      if (pulse)
         clk_rd = 1'b1;
       #(RD_PERIOD / 2.0);
-      clk_rd = 1'b0;
+      if (pulse)
+        clk_rd = 1'b0;
       #(RD_PERIOD / 2.0);
     end
   end
@@ -674,7 +691,7 @@ module hist_engine_tb;
     else if (rd_settle != 0)
       rd_settle--;
 
-    if (rd_checks_on) begin
+    if (rd_checks_on && !shifting) begin
       if ($isunknown({res_valid, res_level, thru_out_valid}))
         fail("X on res_valid, res_level or thru_out_valid");
 
@@ -749,7 +766,9 @@ module hist_engine_tb;
     prev_data = res_data;
     prev_level = res_level;
     prev_clear = !rd_sync[1];
-    if (prev_clear)
+    if (shifting)
+      rd_checks_on = 1'b0;
+    else if (prev_clear)
       rd_checks_on = 1'b1;
     last_rd_edge = $realtime;
   end
@@ -769,15 +788,24 @@ module hist_engine_tb;
 
   // Valid is compared once two clear edges have passed, when both sides are known to be cleared
   always @(posedge clk_rd) begin
-    if (thru_clears >= 2 && thru_out_valid !== model_valid2)
-      fail($sformatf("thru_out_valid %b, expected %b", thru_out_valid, model_valid2));
-    if (thru_filled >= 2 && thru_out_data !== model_data2)
-      fail($sformatf("thru_out_data %h, expected %h", thru_out_data, model_data2));
-    if (thru_clears >= 2 && thru_out_valid)
-      thru_words++;
+    // both counts held at their power-up value through a shift
+    if (shifting) begin
+      thru_clears <= 0;
+      thru_filled <= 0;
+    end
+    else begin
+      if (thru_clears >= 2 && thru_out_valid !== model_valid2)
+        fail($sformatf("thru_out_valid %b, expected %b", thru_out_valid, model_valid2));
+      if (thru_filled >= 2 && thru_out_data !== model_data2)
+        fail($sformatf("thru_out_data %h, expected %h", thru_out_data, model_data2));
+      if (thru_clears >= 2 && thru_out_valid)
+        thru_words++;
+      if (!rd_sync[1] && thru_clears < 2)
+        thru_clears <= thru_clears + 1;
+      if (thru_filled < 2)
+        thru_filled <= thru_filled + 1;
+    end
 
-    if (!rd_sync[1] && thru_clears < 2)
-      thru_clears <= thru_clears + 1;
     if (!rd_sync[1]) begin
       model_valid1 <= 1'b0;
       model_valid2 <= 1'b0;
@@ -788,8 +816,6 @@ module hist_engine_tb;
     end
     model_data1 <= thru_in_data;
     model_data2 <= model_data1;
-    if (thru_filled < 2)
-      thru_filled <= thru_filled + 1;
 
     // valid words into every cycle of a reset and the first cycles after it
     if (!rst_rd_n || rd_sync != 2'b11)
@@ -1067,6 +1093,11 @@ module hist_engine_tb;
     rst_core_n = 1'b0;
     rst_tdc_n = 1'b0;
     rst_rd_n = 1'b0;
+    release_resets(core_len, tdc_len, rd_len);
+  endtask
+
+  // Each raw reset, already low, goes high after the given number of rising edges of its own clock
+  task automatic release_resets(input int core_len, input int tdc_len, input int rd_len);
     fork
       begin
         repeat (core_len) @(posedge clk_core);
@@ -2022,6 +2053,57 @@ module hist_engine_tb;
                      stall_ones - ones, stall_zeros - zeros, stall_either - either));
   endtask
 
+  // Functional clocks stopped low. The wait covers the extra clk_core pulse that takes clk_tdc low.
+  task automatic stop_clocks();
+    clocks_stopped = 1'b1;
+    #(2.0 * RD_PERIOD + 3.0 * period_ns);
+    if ({clk_core, clk_tdc, clk_rd} !== 3'b000)
+      fail($sformatf("clocks not stopped low: clk_core %b clk_tdc %b clk_rd %b", clk_core, clk_tdc, clk_rd));
+  endtask
+
+  // Scan shift as the chip drives it, then a case from a fresh reset
+  task automatic test_shift();
+    ready_mode = READY_ALWAYS;
+    start_reset();
+    link_idle(20);
+
+    // shift mode, with the raw resets high
+    stop_clocks();
+    shifting = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 8'($urandom);
+    $display("bench: scan_en high at %0.3f ns, first test clock edge at %0.3f ns", $realtime, $realtime + SHIFT_PERIOD);
+    #(SHIFT_PERIOD);
+
+    // one test clock on all three clock ports, scan_in changing at its falling edges
+    for (int edge_count = 0; edge_count < SHIFT_EDGES; edge_count++) begin
+      clk_core = 1'b1;
+      clk_tdc = 1'b1;
+      clk_rd = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      clk_core = 1'b0;
+      clk_tdc = 1'b0;
+      clk_rd = 1'b0;
+      scan_in = 8'($urandom);
+      #(SHIFT_PERIOD / 2.0);
+    end
+    $display("bench: %0d test clock edges of %0.1f ns", SHIFT_EDGES, SHIFT_PERIOD);
+
+    // Back to function mode through a full reset. scan_out is not judged: the
+    // chains exist only in the final netlist.
+    #(SHIFT_PERIOD);
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    rst_core_n = 1'b0;
+    rst_tdc_n = 1'b0;
+    rst_rd_n = 1'b0;
+    shifting = 1'b0;
+    #(SHIFT_PERIOD);
+    clocks_stopped = 1'b0;
+    release_resets($urandom_range(4, 20), $urandom_range(4, 10), $urandom_range(4, 16));
+    run_case("basic", 0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
 
@@ -2053,6 +2135,7 @@ module hist_engine_tb;
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
       "stall": test_stall();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
