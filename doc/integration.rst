@@ -252,6 +252,10 @@ A shift goes as follows:
 any clock, so it must only change while the clocks are stopped. The block has
 no capture mode of its own.
 
+A chip-level RTL simulation can run a shift through the block with its
+assertions on. They check function mode only, and start again once the resets
+have acted after the shift, since the shift leaves test data as power-up does.
+
 Spare cells
 -----------
 

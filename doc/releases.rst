@@ -383,3 +383,22 @@ Clean-10 built the release commit in a fresh clone from an empty ``build/``
 with an empty HOME and eight threads, in one ``make signoff
 SIGNOFF_ARGS=--release``. Its record, with the clock tree measured at each
 routed stage, is run record clean-10.
+
+After release 1.4
+-----------------
+
+Main after release 1.4 keeps route-16's layout. One RTL change and one bench
+run came with it, and the documents now state the exact rules that the design
+follows at the clear, the scan's end, the dead-time cut, flushes and power-up,
+and how the chip must balance its clocks for the port budgets to hold.
+
+The rate converter's assertion on the link phase now checks only in function
+mode, once the reset has acted after a shift (design review, row X1), and the
+bench run ``shift`` drives a scan shift and then function again. The change
+adds no cell, yet any change to the elaborated RTL moves Yosys's mapping in
+other modules, so synthesis reads release 1.4's RTL text: the flow takes
+``flow/release_rtl.patch`` back from a copy of ``rtl/`` before it synthesises.
+Sign-off's ``rtl`` check proves the final database against the RTL as it
+stands, and ``equiv`` proves it against the changed RTL's own synthesis (run
+shift-16). Run clean-11 built main from an empty ``build/`` and repeated
+route-16's final DEF. The next full build drops the patch.

@@ -385,3 +385,27 @@ in brackets. Placement runs use ideal clocks.
      - 0
      - 684,673 (54.5%)
      - :doc:`clean-10`
+   * - shift-16
+     - 2026-12-26
+     - route-16 rebuilt by ``make finish views`` at b4f2328, signed off
+       with the shift fix's RTL and bench: ``rtl`` and ``equiv`` proved,
+       SIGNOFF PASS in both configurations with every recorded figure
+       unchanged
+     - +0.318 (clk_core)
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 684,673 (54.5%)
+     - :doc:`shift-16`
+   * - clean-11
+     - 2026-12-26
+     - fresh clone of e51d0ee, synthesis of release 1.4's RTL through
+       ``flow/release_rtl.patch``; final DEF identical to shift-16's
+     - +0.318 (clk_core)
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 684,673 (54.5%)
+     - :doc:`shift-16`
