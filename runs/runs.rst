@@ -401,7 +401,9 @@ in brackets. Placement runs use ideal clocks.
    * - clean-11
      - 2026-12-26
      - fresh clone of e51d0ee, synthesis of release 1.4's RTL through
-       ``flow/release_rtl.patch``; final DEF identical to shift-16's
+       ``flow/release_rtl.patch``; final DEF identical to shift-16's,
+       SIGNOFF PASS with ``--release`` in both configurations at b5be84e,
+       extra DRC rules clean, own checks passing
      - +0.318 (clk_core)
      - 0
      - +0.069 (fast)

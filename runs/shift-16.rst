@@ -93,13 +93,28 @@ Run clean-11 is a fresh clone of e51d0ee with an empty ``build/`` and an empty
 HOME, built by ``make finish views NUM_CORES=8`` through the patched
 synthesis, in 62 minutes beside other work. Its final DEF is byte for byte
 that of shift-16's build (SHA-256 ``ca2048e6...081d62``), and its GDS differs
-only in the time stamps of the library and structure records. Its sign-off
-runs after a pull of the later commits, which change no flow input.
+only in the time stamps of the library and structure records. After a pull
+of b5be84e, whose commits change no flow input, ``make signoff
+SIGNOFF_ARGS=--release NUM_CORES=8`` found every stage up to date and ran
+sign-off and the own checks in 31 minutes:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hist_engine: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hist_engine_whole: 31 passed; not applicable: frozen, levels, faults
+    PASS  drc          3 of 3 items passed, 974 s
+    SIGNOFF PARTIAL hist_engine_extra (not signed off): 1 passed; not run: ...
+
+The extra DRC rules passed again, all 80 own check lines passed (clk_core
+2.328 ns and 0.492 ns at slow, as in clean-10), and make exited 0. CI
+(``.ci/run`` on a clean clone of 4b2a080, empty HOME, NUM_CORES=4) passed 6
+of 6 steps in 17 minutes.
 
 Not checked
 -----------
 
-The extra DRC rules were not run again: the GDS is the one that extra-16 and
-clean-10 judged. The flush bound that the interface now states was run only
+Shift-16 did not run the extra DRC rules, which clean-11 ran. The flush bound that the interface now states was run only
 in a zero-delay probe of ``result_fifo``, which shows no synchroniser setup
 miss.
