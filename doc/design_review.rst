@@ -878,7 +878,7 @@ hands off route-16's layout, and run clean-10 is its release run.
      - Mutant: bit 1 of ``wreq_hold`` stuck at 1. The write side's flush
        after a core reset ends two clk_core cycles early; at the ports only
        the time of a record under a read clock below about 3 MHz moves, with
-       the same data, and the interface fixes no such time.
+       the same data, and the interface bounds a flush only from above.
      - low
      - None in this release. The hold guards against skew between the
        synchroniser bits, which a zero-delay simulation does not show.
