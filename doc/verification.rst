@@ -269,8 +269,8 @@ unit proof fails, so it stays open (design review, rows W1 to W5).
        two cycles sooner, but the scan cannot write for 256 cycles after a core
        reset. Only with ``clk_rd`` stopped from the core reset until the scan
        waits for the flush does the first record leave two clk_core cycles
-       sooner, with the same data, levels and flag. The interface fixes no such
-       time, so no check can be made on it. Open: its unit miter fails on
+       sooner, with the same data, levels and flag. The interface bounds a
+       flush only from above, so an early end breaks no check. Open: its unit miter fails on
        ``wr_space`` (``make proof-94``), so no proof stands.
    * - ``bank_xbar``: position compare of bank 6 stuck at 1
      - The stuck compare is slot 0 against the first arrival of the cycle
